@@ -1,0 +1,56 @@
+set sdc_dir [file dirname [file normalize [info script]]]
+set_units -time ps -capacitance fF
+
+source $sdc_dir/clocks_func.tcl
+
+# TEST PORTS
+# The functional mode holds scan and test inputs low: scan muxes pass functional data, clock gates follow their
+# enables, and the domain resets come from the reset synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    # Flow variant only. scan_en stays free so that the shift paths are seen and get hold repair; it is static
+    # in use, so the input only has to settle within a core cycle.
+    set_input_delay -clock core_clk -max 0 [get_ports scan_en]
+    set_input_delay -clock core_clk -min 0 [get_ports scan_en]
+} else {
+    # Functional mode, scan shift disabled at the scan muxes and clock-gate test enables
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source $sdc_dir/ports_drive.tcl
+source $sdc_dir/derates.tcl
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+array set port_budget {
+    window  410
+    total   500
+    dac     365
+    chain   320
+    axi     820
+    monitor 2600
+}
+source $sdc_dir/ports_core.tcl
+source $sdc_dir/ports_cfg.tcl
+source $sdc_dir/ports_mon.tcl
+
+# SCAN DATA PORTS
+# The chains carry no functional data, so in this mode the scan ports are only referred to their chain clocks to
+# count as constrained in the flow. Once scan flip-flops are in the netlist the paths through them are cut; the
+# shift mode times them. Before that the cuts would match nothing.
+foreach {clock chains} {core_clk {0 1 2 3 4 5} cfg_clk {6} mon_clk {7}} {
+    foreach chain $chains {
+        set_input_delay -clock $clock 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay -clock $clock 0 [get_ports "scan_out\[$chain\]"]
+    }
+}
+if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]]} {
+    # Scan inputs reach only scan flip-flop SI pins, unused in functional mode
+    set_false_path -from [get_ports scan_in*]
+    # Scan outputs carry only chain data, unused in functional mode
+    set_false_path -to [get_ports scan_out*]
+}
+
+# EXCEPTIONS
+source $sdc_dir/resets.tcl
+source $sdc_dir/crossings.tcl

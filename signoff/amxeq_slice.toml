@@ -1,0 +1,73 @@
+include = "signoff/amxeq_slice.limits.toml"
+design = "design.json"
+related_clocks = [["cfg_clk", "core_clk"]]   # cfg_clk is core_clk/2 from the chip divider, edges aligned
+
+[files]
+synth = "build/synth/amxeq_slice.v"
+odb = "build/route/final.odb"
+gds = "build/route/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { flow_scan_free = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_loopback.u_wr_ptr_sync.d", "rd_ptr_gray"]
+reason = "Gray-coded monitor FIFO pointers (write pointer into core_clk, read pointer into mon_clk); one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mon_overflow"]
+reason = "overflow pulse of one mon_clk cycle, about seven core_clk cycles long, into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_mon_reset.stage2"]
+reason = "synchronized core and monitor reset states, each crossed into the other domain to flush both FIFO sides"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "mon_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports into their own reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "mon_rst_n"]
+to = ["u_mon.u_core_rst_sync.stage1", "u_loopback.u_mon_rst_sync.stage1"]
+modes = ["shift"]
+reason = "test mode hands each domain reset to its port, which is timed on its own clock and crosses into the other domain through the same synchronizers as the synchronized reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fifo_words"]
+to = ["u_loopback.word"]
+reason = "monitor FIFO entries, read into the core word register only after the synchronized write pointer shows them written"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and the eight chains are inserted after synthesis"
