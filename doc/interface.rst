@@ -222,16 +222,21 @@ Lane total
    After a block, the lane returns ``NCOEF`` words on ``gtot_data`` back to
    back, index 0 first. Word ``f`` updates working coefficient ``f``:
    ``w[f] = saturate to -32768..32767 of (w[f] + (gtot >>> STEP))``, where the
-   arithmetic shift and the sum are done at full width. The cycle after word
-   ``NCOEF-1`` is applied, the active copy is loaded from bits ``[15:6]`` of
-   the working coefficients. The word index restarts at 0 after any cycle
+   arithmetic shift and the sum are done at full width. A word on
+   ``gtot_data`` in cycle ``t`` has updated its working coefficient by cycle
+   ``t+3``. The cycle after word ``NCOEF-1`` is applied, the active copy is
+   loaded from bits ``[15:6]`` of the working coefficients, and the window on
+   ``win_data`` 3 cycles after that last word is the first one computed with
+   the updated set. The word index restarts at 0 after any cycle
    without ``gtot_valid``. Words beyond ``NCOEF-1`` are ignored. After a core
    reset, words are ignored until ``gtot_valid`` has been 0 for a cycle.
 
 A set load meets a lane total
-   The load wins. If a load is applied in a cycle of a lane-total sequence,
-   that word and the remaining words of the sequence are ignored, and the
-   active copy is not reloaded at its end.
+   The load wins. Once a load is applied during a lane-total sequence, the
+   words of that sequence still to be applied are ignored, and the active
+   copy is not reloaded at its end. Words applied before the load are
+   overwritten by it, so the working and active coefficients hold exactly the
+   loaded set.
 
 Training block
 --------------
@@ -315,7 +320,8 @@ own gradient ``f`` shifted right by one and sign-extended to 32 bits, and
 registers the sum on ``chain_out_data``. A word leaves exactly 2 cycles after
 it arrives. The sum wraps at 32 bits, which 32 slices cannot reach. A word
 that arrives before the slice is in the done phase is passed on unchanged and
-sets ``STATUS.EARLY_CHAIN``. Words beyond index ``NCOEF-1`` pass unchanged.
+sets ``STATUS.EARLY_CHAIN`` (only a word that would otherwise have been
+added sets it). Words beyond index ``NCOEF-1`` pass unchanged.
 The word index restarts after any cycle without ``chain_in_valid``. After a
 core reset, words are passed unchanged until ``chain_in_valid`` has been 0 for
 a cycle.
@@ -326,9 +332,17 @@ Registers
 The AXI4-Lite slave serves one access at a time. It accepts a write when both
 ``awvalid`` and ``wvalid`` are 1, raising ``awready`` and ``wready`` together
 for one cycle. If a read and a write are both waiting in the same cycle, the
-read is served first. Responses stay until taken. An address that maps to no
-register gives ``SLVERR``, and such a read returns 0. Address bits ``[1:0]``
-are ignored. Writes to read-only registers are ignored with ``OKAY``.
+read is served first. Responses stay until taken. A read or write of an
+address that maps to no register (``WORKING[f]`` with ``f`` of ``NCOEF`` or
+more among them) gives ``SLVERR``, and such a read returns 0. Address bits
+``[1:0]`` are ignored. Writes to read-only registers are ignored with
+``OKAY``. Read-write registers honour ``wstrb`` byte by byte, and a
+``CONTROL`` write acts only when ``wstrb[0]`` is set.
+
+The ready outputs are registered, so an access can still be accepted in the
+first ``cfg_clk`` cycle in which a core reset is in force. If that access
+needs the core domain (a ``CONTROL`` write or a ``SET`` access) it ends with
+``SLVERR``, and an access to a local register completes normally.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,243 @@
+Design review of amxeq_slice
+============================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it. They worked concrete cases through it step by step, recomputed its
+budgets and reported only faults they could show with a failing case. Every
+finding below was fixed in the plan, and the specification and the interface
+specification carry the fixes.
+
+The last column names the testbench run (``+test=NAME``) or the flow check
+that checks each fix. Results are kept with the runs, not here.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Row ``n`` lands in ``x`` and its ten MACs read ``x`` over the next
+       eleven edges. For row ``n+1`` to start ten cycles later it must land
+       while MAC 10 still reads ``x``, so either MAC 10 uses a sample of the
+       next window or a row takes 11 cycles (22,528 a block).
+     - serious
+     - Each lane's error and sample are registered one cycle ahead of its
+       MAC, and a row takes exactly 10 cycles.
+     - ``+test=workload``: gradients against the model over a full block,
+       and ``BLOCK_CYCLES`` of 2,048 x ``2*TAPS`` plus fill
+   * - 2
+     - If each slice ends loopback when its own samples are in, slices finish
+       accumulating thousands of cycles apart. A chain started by one of them
+       adds only 76% of the gradient of a slice still at window 1,550. Set
+       loads through 32 separate AXI ports switch sets in different frames.
+     - serious
+     - Capture start, loopback end and set-load application happen at
+       programmed window counts. A chain word that arrives early passes
+       unchanged and sets ``EARLY_CHAIN``.
+     - ``+test=lane``: each event in the cycle of its count. ``+test=chain``:
+       an early word
+   * - 3
+     - At 16 bits a coefficient, a set needs 320 bits, which is two rows and
+       only 32 sets. The macro has no write mask, so a 32-bit AXI write put
+       straight on its write data clears the other 224 bits of the row.
+     - serious
+     - A set is ``4*TAPS`` fields of 10 bits in one row, and a load clears
+       the lower 6 working bits. An AXI write to a set is a read-merge-write
+       of the row.
+     - ``+test=axi``: single words with partial ``wstrb``, read back.
+       ``+test=fir_sets``: the loaded set against the model
+   * - 4
+     - A cfg reset in idle leaves ``CAPTURE_START`` at its old value, because
+       the register file's gate opens only on a write and AXI is held off
+       during reset. In a four-state simulation such registers stay unknown.
+     - serious
+     - Every clock gate's enable is ORed with its domain's synchronized
+       reset, and the minimum reset length counts the gate latch.
+     - four-state Icarus run. ``+test=reset_core``, ``+test=reset_cfg``,
+       ``+test=reset_mon``: every default read in the first cycle after
+       reset. ``+test=reset_min``
+   * - 5
+     - With request and acknowledge both at 1, a cfg reset alone clears the
+       request toggle, and the core serves a request made of default
+       registers. A core reset alone clears the acknowledge, and the core
+       serves the last request again.
+     - serious
+     - Both ends of the handshake are held clear while either domain is in
+       reset. The AXI ready outputs stay 0 while cfg or core is in reset.
+     - ``+test=reset_cfg``, ``+test=reset_core``: reset in mid-request, then
+       an access in the first cycle after. ``+test=reset_min``
+   * - 6
+     - With both FIFO pointers at 3, a mon reset alone clears only the write
+       pointer. The read side then sees (0 - 3) mod 16 = 13 words and
+       replays stale samples.
+     - serious
+     - A core or mon reset flushes both sides of the FIFO, and each side
+       stays held until the other has left reset.
+     - ``+test=reset_mon``: reset in mid-stream. ``+test=reset_min``
+   * - 7
+     - A core reset that ends between lane-total words 11 and 12 makes word
+       12 index 0. The offset of 8 stays, and all later totals are added to
+       the wrong coefficients.
+     - serious
+     - The word index restarts after any cycle without valid, and after a
+       reset words are ignored until valid has been low for a cycle. The
+       integration notes state that a slice reset alone is out of step with
+       the lane.
+     - ``+test=reset_core``: reset during a lane-total sequence, then a full
+       sequence
+   * - 8
+     - 8,191 distinct samples and one repeated sample bring the count to
+       8,192 while one byte was never written. The LMS then uses a stale or
+       unknown byte.
+     - serious
+     - Capture writes 0x80 into each loopback byte of its row, samples are
+       clipped to -127, and only a write that finds 0x80 is counted.
+     - ``+test=loopback``: repeated and missing words, the count and
+       ``COMPLETE``
+   * - 9
+     - An offset of 100 ps built from buffers at SS is about 55 ps at FF,
+       which is 45 ps away from a single planned value where 15 ps is
+       allowed.
+     - serious
+     - Each offset is planned at SS and at FF from the same cells and
+       checked against the value of its corner. FF hold uses the FF value.
+     - own skew script on the routed design at SS and FF
+   * - 10
+     - A mean insertion of about 300 ps plus a late branch of 100 ps gives
+       400 ps against the limit of 350 ps.
+     - serious
+     - The limit holds for every sink, scheduled ones included. The tree is
+       designed to a mean of about 250 ps at SS, and a late offset takes only
+       what fits.
+     - own skew script over every sink at SS and FF
+   * - 11
+     - 71 mW of macros draw 101 mA at 0.7 V but 113 mA at 0.63 V, where the
+       limit is 18.9 mV instead of 21 mV. A grid sized for 3% at TT reads
+       about 3.4% at SS.
+     - serious
+     - The drop is checked at SS and FF against 3% of each corner's supply,
+       with the stated macro power.
+     - ``signoff`` ir at SS and at FF, one run a corner
+   * - 12
+     - Accumulation lasts about 2,900 ``mon_clk`` cycles. If nothing reads
+       the FIFO then, it fills, sets the overflow flag in each block and
+       hands 8 samples of the old coefficients to the next block.
+     - minor
+     - Outside the loopback phase the core side drains the FIFO and counts
+       the words in ``DROP_COUNT``.
+     - ``+test=loopback``: a continuous stream over two blocks
+   * - 13
+     - The platform's SRAM models write the new data ORed with the old word,
+       so a row written again reads back wrong in the second block. The
+       64x256 has a black box only.
+     - minor
+     - Each ``sram_*`` wrapper has a model of ours that overwrites, named as
+       the macro's model in the signoff configuration.
+     - ``+test=workload``: two blocks with different data
+   * - 14
+     - If each slice saturates the chain, 17 slices at +133.7 M followed by
+       15 at -133.7 M clip at 2^31 - 1 on the way and end at 142 M instead
+       of 267 M. The total then depends on slice order.
+     - minor
+     - Each slice adds its accumulator shifted right by one. 32 such words
+       fit 32 bits, and ``STEP`` absorbs the factor of 2.
+     - ``+test=chain``: extreme accumulators and chain inputs
+   * - 15
+     - The FIFO-full flag is read on ``cfg_clk`` and the core reset state is
+       needed on ``mon_clk``, but neither passes through the FIFO.
+     - minor
+     - Such level signals cross through ``sync_2ff`` under the same maximum
+       delay, and the specification lists every crossing.
+     - ``signoff`` crossings
+   * - 16
+     - The data pins of the 64x256 span 31.8 um and all its signal pins
+       46.6 um, not the 25 um that the floorplan allowed for.
+     - minor
+     - Escape room is kept along the whole pin edge.
+     - global route of the first floorplan without overflow at that macro.
+       ``signoff`` routing
+   * - 17
+     - The library's cells are about 1.35 times slower at SS, so the SRAMs'
+       218 ps is nearer 295 ps than the 240 ps of a 10% derate. Offsets and
+       hold figures move by 30 to 55 ps.
+     - minor
+     - The SDC derates the SRAM instances by 1.35 late at SS and 0.77 early
+       at FF, and the figures stay marked as estimates.
+     - ``signoff`` sdc and slack with those derates. The skew schedule's
+       SRAM rows
+
+Second reading of the plan
+--------------------------
+
+A second reading of the fixed plan found six more cases. Each was fixed in
+the plan and, where it shows at the ports, in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 18
+     - The reset synchronizers of two slices can release one cycle apart. A
+       window in that cycle is counted by one slice and not by the other, so
+       their window counters stay one apart and each programmed event fires
+       a cycle apart across the lane.
+     - serious
+     - The lane holds ``win_valid`` low from the assertion of
+       ``core_rst_n`` until 4 core cycles after its release (the interface
+       specification, section Resets).
+     - ``+test=reset_core``: first window after release numbered 0.
+       ``+test=lane``
+   * - 19
+     - Worked edge by edge with the sample still taken from ``x`` in the MAC
+       cycle, row ``n+1`` lands one cycle before MAC 10 of row ``n`` has
+       taken its sample. MAC 10 then multiplies a sample of the next window.
+     - serious
+     - Each lane's sample is selected one cycle earlier into a per-lane
+       register aligned with the lane's error.
+     - ``+test=workload``: gradients against the model, ``BLOCK_CYCLES``
+   * - 20
+     - Loopback follows capture, when the window counter has moved on. A
+       receiver that stamps samples with the current window number puts
+       them outside ``CAPTURE_START`` to ``CAPTURE_START`` + 2,047, and all
+       samples are dropped.
+     - minor, because the slice logic does not change and the failure shows
+       in ``DROP_COUNT`` and ``COMPLETE``
+     - During loopback the lane replays the captured windows, and the
+       receiver stamps each sample with the number of the matching captured
+       window.
+     - ``+test=loopback``
+   * - 21
+     - A core reset alone during an AXI access that has been accepted and
+       passed to the core side clears the core end of the handshake. No
+       response ever comes, and the master hangs.
+     - serious
+     - The cfg side ends such an access with one ``SLVERR``.
+     - ``+test=reset_core``: reset in mid-access, then an access in the
+       first cycle after
+   * - 22
+     - A large lane total added to a working coefficient near +32,767 wraps
+       it to a large negative value. The set then carries a full-scale sign
+       error.
+     - serious
+     - The update is added at full width and saturated to 16 bits.
+     - ``+test=chain``: lane totals at full scale
+   * - 23
+     - A set load applied in the middle of a lane-total sequence gets the
+       rest of the total added on top, and the active copy is reloaded at the
+       end from a half-updated set.
+     - serious
+     - The load wins. The word of that cycle and the rest of the sequence
+       are ignored, and the active copy is not reloaded at its end.
+     - ``+test=fir_sets``

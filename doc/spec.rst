@@ -1,0 +1,591 @@
+Specification of amxeq_slice
+============================
+
+``amxeq_slice`` is one slice of the AMUX-DAC recombination corrector in the
+transmitter DSP. The slice takes an overlapped window of 16 samples every
+core cycle, precompensates four of them with a 2x2 MIMO FIR and sends the four
+corrected samples to the serializer. In the background it captures a training
+block of windows together with the observed DAC samples, accumulates the LMS
+gradients of its 20 coefficients, adds them into the lane's gradient chain and
+applies the lane total when it comes back. It is one flat level in ASAP7 with
+17 SRAM macros.
+
+The ports and registers are specified in the interface specification.
+Figures below are for ``TAPS`` 5 unless stated.
+
+The slice in its lane
+---------------------
+
+A lane drives one AMUX-DAC, whose two 70 GS/s sub-DACs are interleaved into
+140 GS/s. The lane processes 128 samples per core cycle in 32 slices placed
+side by side, four samples per slice, so ``core_clk`` runs at 140 GS/s over
+128, which is 1.09375 GHz (914.286 ps). Even samples belong to the even
+sub-DAC and odd samples to the odd one, and the FIR corrects the crosstalk
+between the two streams as well as their frequency response.
+
+Each slice computes its own partial gradients. The lane sums them along the
+chain from west to east and broadcasts the total back on ``gtot``, and all
+slices apply the same total, so the whole lane keeps one coefficient set.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 50 24
+
+   * - Unit
+     - Clock
+     - Function
+     - Main storage
+   * - ``win_stage``
+     - core
+     - registers the window and its valid at the north edge, counts valid
+       windows
+     - 129 flops, 16-bit window counter
+   * - ``mimo_fir``
+     - core
+     - sub-filters ee, eo, oe and oo of ``TAPS`` taps, 8-bit samples times
+       10-bit coefficients, rounding and saturation to 8 bits
+     - 40 multipliers, adder tree
+   * - ``coef_store``
+     - core
+     - coefficient-set memory, working coefficients, active copy, set load
+       and store, lane-total update
+     - ``sram_64x256``, 20 x 16 bits, 20 x 10 bits
+   * - ``capture``
+     - core
+     - writes 2,048 consecutive windows into the capture banks, reads a row
+       per window for the LMS engine
+     - 8 x ``sram_256x128``
+   * - ``mon_rx``
+     - mon
+     - registers the monitor stream, clips -128 to -127, write side of the
+       monitor FIFO
+     - 8-word FIFO
+   * - ``loopback``
+     - core
+     - read side of the monitor FIFO, range check, byte read-merge-write into
+       the loopback banks, loopback and drop counts
+     - 8 x ``sram_256x32``
+   * - ``lms_engine``
+     - core
+     - row registers, four errors, four MAC lanes
+     - 4 x ``TAPS`` accumulators of 28 bits
+   * - ``grad_chain``
+     - core
+     - adds this slice's gradient word into the chain and passes it east
+     - 32-bit adder, input and output registers
+   * - ``cfg_regs``
+     - cfg
+     - AXI4-Lite slave, register file, cfg end of the request handshake
+     -
+   * - ``core_cmd``
+     - core
+     - core end of the request handshake, serves ``CONTROL`` and ``SET``
+       accesses on the core side
+     -
+   * - ``block_ctrl``
+     - core
+     - block phases, compares the window counter with the programmed counts
+     -
+   * - ``sram_256x128``, ``sram_256x32``, ``sram_64x256``
+     - core
+     - one macro each (``fakeram_256x128``, ``fakeram7_256x32``,
+       ``fakeram7_64x256``)
+     -
+   * - ``clock_gate``
+     - any
+     - ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+     -
+   * - ``sync_2ff``
+     - any
+     - two-flop synchronizer for levels and Gray pointers
+     -
+   * - ``reset_sync``
+     - any
+     - reset synchronizer of one domain, active-high synchronous reset out
+     -
+
+The platform's simulation models of the SRAMs OR a write into the old word,
+and the 64x256 has none. Each wrapper therefore has a model of ours that
+overwrites, and the signoff configuration names it as the macro's model.
+
+FIR pipeline
+------------
+
+Each output sums ``TAPS`` products from its stream and ``TAPS`` from the
+other, so a window needs 40 products at 5 taps. The pipeline runs from the
+north port to the south port in six registered stages, all on ``core_clk``:
+
+#. window register, the port register in the north band
+#. products, registered next to the multipliers
+#. first levels of the adder tree
+#. final sum and rounding
+#. saturation, into a transit register on the way south
+#. output register at the south edge, the port register
+
+That gives the 6-cycle latency of the interface specification, one cycle
+inside the limit of 7. The seventh cycle is kept as a spare for a second
+transit register, should the route from the north band to the south edge
+not close in one cycle. Spending it changes the latency seen at the ports to
+7 cycles, so it also changes the interface specification.
+
+The FIR reads only the active coefficients, which change all at once at a
+window boundary. No output mixes two sets, and the latency does not depend on
+the set.
+
+LMS engine
+----------
+
+A block is 2,048 windows. For each captured row ``r`` the engine reads bank
+``r[10:8]`` at address ``r[7:0]`` of both the capture and the loopback banks in
+the same cycle. The eight bank outputs pass an AND-OR mux with a registered
+bank select straight into the row registers ``x`` (128 bits) and ``y``
+(32 bits). The next cycle forms the four 9-bit errors, target sample minus
+observed sample, into the error register.
+
+There is one MAC lane per sub-filter. A lane does ``2*TAPS``
+multiply-accumulates per row, one per cycle, for the two outputs of its stream
+times ``TAPS`` taps, each into the accumulator of its tap. The 9-bit error
+times the 8-bit sample is added into the 28-bit accumulator in the same
+cycle, so the accumulator loop is one cycle long.
+
+The row register is the hazard. With the sample taken from ``x`` in the MAC
+cycle itself, the last MAC of row ``n`` would read ``x`` one cycle after row
+``n+1`` has landed, because row ``n+1`` must land then to keep a row at
+``2*TAPS`` cycles. We therefore select each lane's sample one cycle ahead into
+a per-lane sample register that is aligned with the lane's error. The cycle
+plan below counts edges from the edge at which row ``n`` lands, at ``TAPS``
+5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Row registers
+     - Error and sample registers
+     - MAC
+   * - 0
+     - row ``n`` lands
+     -
+     -
+   * - 1
+     -
+     - errors of row ``n``, sample for MAC 1
+     -
+   * - 2 to 10
+     - row ``n+1`` lands at edge 10
+     - sample for the next MAC, the last one (MAC 10) at edge 10
+     - MAC 1 to 9
+   * - 11
+     -
+     - errors of row ``n+1``, sample for its MAC 1
+     - MAC 10 of row ``n``
+
+A row takes exactly ``2*TAPS`` cycles, so a block takes 2,048 x 10 = 20,480
+cycles at ``TAPS`` 5, plus the fill of the read and error stages.
+``BLOCK_CYCLES`` reports the total.
+
+Lane-wide timing
+----------------
+
+All 32 slices of a lane must capture, accumulate and load a set in the same
+cycles. The only reference they share is the window counter, so each such
+event happens at a programmed window count: capture start
+(``CAPTURE_START``), the end of loopback and start of accumulation
+(``ACCUM_START``) and the application of a set load (``LOAD_COUNT``). Each is
+armed over AXI ahead of time, and ``block_ctrl`` compares the counter with it.
+The lane programs the same counts into all slices. The counters stay equal
+only if the lane follows its reset rule, which the integration notes state.
+
+Loopback ends at ``ACCUM_START``, not when the slice's own samples are in.
+``STATUS.COMPLETE`` tells software whether they all arrived.
+
+Gradient chain
+--------------
+
+After a block, the lane sends ``4*TAPS`` chain words back to back, gradient
+index 0 first. Each slice registers the word, adds its own accumulator of that
+index shifted right by one and sign-extended to 32 bits, and registers the
+sum. Chain in to chain out is 2 cycles against the limit of 3. Because of the
+shift, the sum of 32 slices cannot overflow 32 bits, so it does not depend on
+the order of the slices and needs no saturation. The programmed ``STEP``
+absorbs the factor of 2.
+
+A chain word that arrives before this slice has finished accumulating passes
+unchanged and sets ``STATUS.EARLY_CHAIN``. The lane total comes back on
+``gtot`` in the same order. Each word is added, shifted right by ``STEP``, to
+its working coefficient at full width and saturated to 16 bits. This keeps a
+large update from wrapping a coefficient from full positive to full negative.
+
+Coefficient store
+-----------------
+
+A coefficient set is one row of the 64x256 SRAM, with ``4*TAPS`` fields of
+10 bits. The working coefficients are 16 bits, and the FIR uses their upper
+10 bits through the active copy. A load fills the upper 10 bits and clears
+the lower 6, and a store writes the upper 10 bits back. The macro has no
+write mask, so an AXI write to one word of a set is a read-merge-write of the
+whole row in ``core_cmd``.
+
+Every access to the set memory comes through the AXI slave, which serves one
+access at a time, so two requests never meet at the macro. ``core_cmd`` serves
+them in the order of acceptance, as the interface specification states in
+section Registers. A load reads its row when it is served and holds it until
+the window numbered ``LOAD_COUNT``. The working coefficients have two writers,
+the armed load and the lane-total update. When both fall in one cycle, or the
+load lands inside a lane-total sequence, the load wins and the rest of the
+sequence is ignored (the interface specification, section Coefficients).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - lane PLL
+     - 914.286 ps
+     - 10 ns
+   * - ``cfg_clk``
+     - chip divider, ``core_clk``/2, rising edges aligned
+     - 1828.571 ps
+     - 10 ns
+   * - ``mon_clk``
+     - monitor receiver, asynchronous
+     - 6.4 ns
+     - 10 ns
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` they are 1 by
+case analysis, all three clock ports run at 100 MHz from the tester, and each
+input and output is budgeted at 30% of the shift period. Setup uncertainty is
+3% of each period and hold uncertainty 10 ps, with 5% OCV on cells and nets.
+Setup is met at SS (0.63 V, 100 C), and hold at SS and at FF (0.77 V, 0 C).
+
+The SRAMs come with a typical view only. The library's cells have about
+1.35 times their typical delay at SS and 0.77 times at FF, so the SDC derates
+the SRAM instances by 1.35 late at SS and 0.77 early at FF. We keep the 50 ps
+setup and hold checks at all corners. Figures that rest on the SRAM timing
+are estimates.
+
+.. list-table:: SRAM timing (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Typical view
+     - SS, late
+     - FF, early
+   * - clock to output
+     - 218 ps
+     - 294 ps
+     - 168 ps
+   * - setup and hold
+     - 50 ps
+     - 50 ps
+     - 50 ps
+
+At SS the read path from an SRAM clock pin to the row registers has
+914.3 - 27.4 - 294 = 593 ps (estimate) for the bank mux, the wire across the
+macro field and the register setup. The early SRAM clock of the skew schedule
+adds up to 100 ps to that.
+
+Crossings
+---------
+
+``core_clk`` and ``cfg_clk`` are timed together as one synchronous pair with
+no exception, and their trees are balanced to each other. A request from cfg
+to core is a level toggle, and the core answers with a toggle back. Neither
+side needs to know on which core edge a cfg edge falls. Both ends of the
+handshake are held clear while either domain is in reset.
+
+``mon_clk`` is asynchronous to both. Only the following cross it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - mon
+     - core
+     - monitor words
+     - 8-word FIFO, Gray write pointer through ``sync_2ff``
+   * - core
+     - mon
+     - Gray read pointer
+     - ``sync_2ff``
+   * - core
+     - mon
+     - core reset state
+     - ``sync_2ff``
+   * - mon
+     - core
+     - mon reset state
+     - ``sync_2ff``
+   * - mon
+     - core
+     - FIFO overflow pulse
+     - ``sync_2ff``
+
+The overflow pulse lasts one ``mon_clk`` cycle, which is 7 core cycles, so a
+two-flop synchronizer on ``core_clk`` cannot miss it. The core side keeps it
+as the sticky ``STATUS.OVERFLOW``.
+
+Every crossing path, into a synchronizer or from the FIFO storage to the read
+mux, carries ``set_max_delay -ignore_clock_latency`` of one core period
+(914.286 ps) and ``set_false_path -hold``. The bound keeps the bits of a Gray
+pointer within one cycle of the fastest receiving clock and keeps a word in
+the FIFO ahead of the pointer that announces it. There are no clock groups.
+
+Resets
+------
+
+The behaviour of each reset is given in the interface specification, section
+Resets. The minimum length of 40 ns is set by ``mon_clk``, the slowest clock.
+A core or mon reset must have crossed into the other domain and been acted on
+there before the port is released. Otherwise the side that leaves reset first
+could read the monitor FIFO while the other side is still flushing it. We
+count the low time in ``mon_clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``mon_clk`` cycles
+   * - the asynchronous edge falls anywhere in a cycle
+     - 1
+   * - two-stage synchronizer (``reset_sync`` or ``sync_2ff``)
+     - 2
+   * - one more cycle for a metastable first stage
+     - 1
+   * - the clock-gate latch opens on the enable ORed with reset
+     - 1
+   * - gated registers, FIFO pointers and handshake ends cleared
+     - 1
+
+The sum is 6 cycles, or 38.4 ns, rounded up to 40 ns. In 40 ns ``core_clk``
+and ``cfg_clk`` see 43 and 21 cycles, far more than their synchronizers
+and gates need.
+
+Clock gating and scan
+---------------------
+
+Clock gates are ``clock_gate`` instances at the head of a unit's register
+groups:
+
+* each MAC lane and its accumulators, one gate per lane
+* the working coefficients and the active copy
+* the capture and loopback bank interfaces
+* the register file
+
+The FIR, the window stage and the chain are not gated. A gate's test enable
+is ``scan_en``, and its enable is ORed with the domain's synchronized reset,
+so that gated registers are reset too.
+
+Scan is inserted after synthesis by our own script. Flops are swapped to
+``SDFHx1_ASAP7_75t_R`` and stitched by placement into 8 chains, 6 on
+``core_clk``, 1 on ``cfg_clk`` and 1 on ``mon_clk``. No chain mixes clocks and
+none ends on the first stage of a synchronizer. ``SDFHx1`` has only a QN
+output, so each stage inverts, and the scan shift simulation allows for it.
+
+Skew schedule
+-------------
+
+We do not expect the SRAM read and the MAC paths to close on a balanced
+tree, so two groups of sinks get planned offsets. All other sinks stay
+balanced within 80 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Offset
+     - Path helped
+     - Cost
+   * - clock pins of all 17 SRAMs
+     - early
+     - SRAM read, bank mux, row registers
+     - setup into the SRAM inputs, so the address and data registers sit at
+       the macro pins
+   * - accumulator flops, one gated branch per MAC lane
+     - late
+     - operand registers, multiplier and adder into the accumulator
+     - hold into the accumulators, setup from the accumulators to the chain
+
+The accumulator loop itself has the same clock at both ends and gains nothing
+from the offset. What the late clock buys is the multiplier in front of the
+adder. The early SRAM clock also pays the SRAMs' 50 ps hold on their inputs,
+and the early tap must still cover it at FF.
+
+Each offset is at most 100 ps. An offset built from buffers shrinks to about
+55% at FF, so each one is planned at SS and at FF from the same cells, each
+corner is checked against the value planned for it, and hold budgets use the FF
+value. The tree is designed to a mean insertion of about 250 ps at SS, which
+leaves room for a late branch under the limit of 350 ps. A late branch whose
+base sits above the mean takes only the offset that still fits.
+
+The planned values come from placed timing. They are kept in a committed table
+(group, sinks by query, path, reason, planned ps at SS and FF), which a script
+applies. The SRAM clock pins are taken off the tree before clock tree
+synthesis and hung on an earlier tap after it, and the accumulator branches
+get delay buffers after their clock gates. A second script reads the
+as-routed offsets at each corner, all of which must lie within 15 ps of
+plan.
+
+Floorplan
+---------
+
+The core outline is the synthesized cell area plus the macro area, over 0.54,
+at width:height 1:1.8. With our estimate of 5,000 um2 of cells and 15,601 um2
+of macros this is 38,150 um2, or about 145 x 262 um. Outside the macros the
+cells then fill about 22% of the area, which leaves room for hold buffers and
+the delay cells of the skew schedule. The outline is recomputed from the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - 11,236
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 8
+     - 2,809
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1
+     - 1,556
+
+.. list-table:: Regions (first cut)
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - north band
+     - full width, top 90 um
+     - window stage, FIR multipliers and adder tree, coefficient registers,
+       coefficient SRAM at the west end with its pins facing east
+   * - macro field
+     - east, about 108 x 168 um, flush with the east and south core edges
+     - six macro columns in three face-to-face pairs around pin channels
+   * - logic column
+     - west, about 37 um wide, under the north band
+     - LMS engine next to the macro field, AXI slave and register file,
+       monitor FIFO and loopback control, FIR transit and output registers
+
+The macro field holds, from west to east, the loopback pair with 4 banks a
+column and two capture pairs with 2 banks a column, so each column is 168 um
+tall. The six columns take 83.6 um of the 108 um, and the three channels share
+the remaining 24 um. Each channel holds its banks' address and data registers
+and the first level of the bank mux. The north band and the field stack to
+258 of the 262 um.
+
+Macros are placed in R0 or MY only. Their pins are on M4 along one long edge,
+the west edge in R0, and a rotation would leave them off the track grid. In
+each pair the west column is MY and the east column R0, so both pin edges face
+the channel. Macros block M1 to M4, and signals cross them on M5 to M7.
+
+The 64x256 SRAM has its 256 read and 256 write pins at 48 nm pitch in two
+groups of 12.3 um, with address, control and clock pins above them. Its
+signal pins span 46.6 um of the 46.8 um edge, so escape room is kept along
+that whole edge.
+
+Pins follow the data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north
+     - ``win_data``, ``win_valid``, ``gtot_data``, ``gtot_valid``, over the
+       north band
+   * - south
+     - ``dac_data``, ``dac_valid``, at the south end of the logic column
+   * - west
+     - ``chain_in_*`` at the height of the north band, AXI and monitor ports,
+       clocks and resets at mid-height to keep the clock trunk short
+   * - east
+     - ``chain_out_*`` at the height of the north band
+   * - south-west corner
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The chain enters and leaves at the height of the north band, so it never
+crosses the macro field.
+
+Power
+-----
+
+Macro power is taken as 8 x 6 + 8 x 2.5 + 3 = 71 mW at all corners, plus the
+logic at the activity of the workload run. The drop limit is 3% of each
+corner's supply per rail, 18.9 mV at SS (0.63 V) and 23.1 mV at FF (0.77 V).
+SS is the harder corner, since the fixed macro power draws 113 mA there
+against 92 mA at FF.
+
+The grid has M1 and M2 rails, M5 and M6 straps that reach the M4 rails of
+every macro, M7 straps and an M8 and M9 mesh. The supply pins of the block are
+on M9. ``power.sources`` model the vias of the lane grid onto those pins.
+Signals use M1 to M7 only.
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Figure
+     - Value
+     - Derivation
+   * - window
+     - 16 samples
+     - the outputs use samples ``s[13-2*TAPS]`` to ``s[15]``, which is
+       ``2*TAPS`` + 3 samples, 15 at ``TAPS`` 6
+   * - coefficient set
+     - 40 x ``TAPS`` bits
+     - ``4*TAPS`` fields of 10 bits, 240 at ``TAPS`` 6, within one 256-bit row
+   * - capture memory
+     - 2,048 x 128 bits
+     - one window a row, eight 256x128 banks
+   * - loopback memory
+     - 2,048 x 32 bits
+     - four samples a row, eight 256x32 banks
+   * - accumulator
+     - 28 bits signed
+     - 4,096 products of at most 255 x 128 give 133.7 M, under 2^27
+   * - chain word
+     - 32 bits
+     - 32 slices add at most 66.8 M each, 2,139 M in all, under 2^31
+   * - monitor FIFO
+     - 8 words
+     - one word arrives every 7 core cycles and a read-merge-write takes a
+       few, so the FIFO holds one or two words. The write side sees the read
+       pointer up to 3 ``mon_clk`` cycles late and counts at most five
+   * - loopback time
+     - 57,344 core cycles
+     - at least 8,192 words at one word per ``mon_clk``
+   * - block
+     - 20,480 core cycles
+     - 2,048 rows of ``2*TAPS`` cycles, plus fill
+   * - insertion delay
+     - 350 ps
+     - mean of 250 ps plus a late offset of at most 100 ps
+   * - supply current
+     - 113 mA
+     - 71 mW of macros at 0.63 V, before the logic
+   * - hold buffers
+     - 500 um2
+     - 10% of the estimated 5,000 um2 of cells
