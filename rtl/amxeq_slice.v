@@ -1,6 +1,6 @@
 // One slice of the AMUX-DAC recombination corrector.
 module amxeq_slice #(
-    parameter TAPS = 5
+    parameter TAPS = 6
 ) (
     // CLOCKS AND RESETS
     input  wire         core_clk,

@@ -1,6 +1,6 @@
 // AXI4-Lite slave and register file on cfg_clk, with requests to the core domain.
 module cfg_regs #(
-    parameter TAPS = 5
+    parameter TAPS = 6
 ) (
     input  wire                 clk,
     input  wire                 rst,

@@ -1,6 +1,6 @@
 // Coefficient-set memory, working coefficients and the active copy for the FIR.
 module coef_store #(
-    parameter TAPS = 5
+    parameter TAPS = 6
 ) (
     input  wire                 clk,
     input  wire                 rst,

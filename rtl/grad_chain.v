@@ -1,6 +1,6 @@
 // Gradient chain stage: adds this slice's gradient to the passing word.
 module grad_chain #(
-    parameter TAPS = 5
+    parameter TAPS = 6
 ) (
     input  wire                 clk,
     input  wire                 rst,

@@ -1,6 +1,6 @@
 // Block LMS gradients: four MAC lanes over the captured block.
 module lms_engine #(
-    parameter TAPS = 5
+    parameter TAPS = 6
 ) (
     input  wire                clk,
     input  wire                rst,

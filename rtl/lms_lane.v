@@ -1,6 +1,6 @@
 // One LMS MAC lane with its operand registers and gated accumulators.
 module lms_lane #(
-    parameter TAPS = 5
+    parameter TAPS = 6
 ) (
     input  wire                 clk,
     input  wire                 rst,

@@ -127,20 +127,36 @@ module loopback (
     end
 
     // MERGE
-    reg [31:0] old_word;
-    reg [31:0] new_word;
-    integer    n;
+    reg  [31:0] old_word;
+    reg  [7:0]  old_byte;
+    wire [31:0] new_word;
+    wire [3:0]  byte_select = 4'd1 << position;
+    integer     n;
 
     always @* begin
         old_word = 32'd0;
         for (n = 0; n < 8; n = n + 1) begin
             old_word = old_word | (bank_rdata[32*n +: 32] & {32{row_bank[n]}});
         end
-        new_word = old_word;
-        new_word[8*position +: 8] = sample;
     end
 
-    wire old_marked = (old_word[8*position +: 8] == 8'h80);
+    always @* begin
+        case (position)
+            2'd0:    old_byte = old_word[7:0];
+            2'd1:    old_byte = old_word[15:8];
+            2'd2:    old_byte = old_word[23:16];
+            default: old_byte = old_word[31:24];
+        endcase
+    end
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_merge
+            assign new_word[8*i +: 8] = byte_select[i] ? sample : old_word[8*i +: 8];
+        end
+    endgenerate
+
+    wire old_marked = (old_byte == 8'h80);
 
     // BANK INTERFACE
     // Capture marks win over the read-merge-write, which wins over LMS reads. The three

@@ -1,6 +1,6 @@
 // Two-by-two MIMO FIR producing four DAC samples per window.
 module mimo_fir #(
-    parameter TAPS = 5
+    parameter TAPS = 6
 ) (
     input  wire                 clk,
     input  wire                 rst,
