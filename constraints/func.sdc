@@ -35,20 +35,17 @@ source $sdc_dir/ports_cfg.tcl
 source $sdc_dir/ports_mon.tcl
 
 # SCAN DATA PORTS
-# The chains carry no functional data, so in this mode the scan ports are only referred to their chain clocks to
-# count as constrained in the flow. Once scan flip-flops are in the netlist the paths through them are cut; the
-# shift mode times them. Before that the cuts would match nothing.
+# The chains carry no functional data. The scan ports keep the shift-mode budget of 30% of their chain clock's
+# period, so the first and last flip-flop of each chain stay constrained while scan_en holds the scan muxes on
+# functional data.
 foreach {clock chains} {core_clk {0 1 2 3 4 5} cfg_clk {6} mon_clk {7}} {
+    set scan_budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
     foreach chain $chains {
-        set_input_delay -clock $clock 0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay -clock $clock 0 [get_ports "scan_out\[$chain\]"]
+        set_input_delay -clock $clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
+        set_input_delay -clock $clock -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay -clock $clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
+        set_output_delay -clock $clock -min 0 [get_ports "scan_out\[$chain\]"]
     }
-}
-if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]]} {
-    # Scan inputs reach only scan flip-flop SI pins, unused in functional mode
-    set_false_path -from [get_ports scan_in*]
-    # Scan outputs carry only chain data, unused in functional mode
-    set_false_path -to [get_ports scan_out*]
 }
 
 # EXCEPTIONS

@@ -28,6 +28,20 @@ vars = { flow_scan_free = "0" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SCAN PORTS IN FUNC
+# The limits budget the scan ports in shift only. In func they carry no data, and the SDC keeps the shift budget
+# of 30% of each chain clock's period on them.
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 30.0]
+
 # CROSSINGS
 
 [[crossing]]

@@ -1,0 +1,125 @@
+BUILD_DIR   ?= build
+NUM_THREADS ?= 8
+TAPS        ?= 6
+NETLIST     ?= $(BUILD_DIR)/synth/amxeq_slice.v
+
+export BUILD_DIR NUM_THREADS TAPS NETLIST
+export TMPDIR ?= /tmp
+# save_image needs no display with Qt's offscreen platform.
+export QT_QPA_PLATFORM = offscreen
+
+OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
+SDC      = $(wildcard constraints/*.sdc constraints/*.tcl)
+SETUP    = flow/setup.tcl $(SDC)
+
+# $(call openroad,STAGE,SCRIPT): one session, its log beside the stage's database
+openroad = $(OPENROAD) $(2) > $(BUILD_DIR)/$(1)/$(basename $(notdir $(2))).log 2>&1 \
+	|| { tail -20 $(BUILD_DIR)/$(1)/$(basename $(notdir $(2))).log; exit 1; }
+
+.PHONY: all synth floorplan pdn global_place place ci-flow ci-checks clean-flow
+
+all: place
+
+# STAGE RUNNER
+# A step runs again only when the content of one of its inputs, or one of the listed settings,
+# differs from what its last good run recorded in OUTPUT.sha256 beside its output. Its run time
+# goes to OUTPUT.runtime.
+#   $(call stage,FOLDER,OUTPUT,INPUTS,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(BUILD_DIR)/$(1)
+	@hash=$$( { sha256sum $(3); echo "$(4)"; } | sha256sum | cut -d' ' -f1 ); \
+	record=$(BUILD_DIR)/$(1)/$(notdir $(2)).sha256; \
+	if [ -f $(2) ] && [ "$$hash" = "$$(cat $$record 2>/dev/null)" ]; then \
+		echo "$(notdir $(2)): inputs unchanged"; \
+	else \
+		rm -f $$record; \
+		echo "$(notdir $(2)): running"; \
+		start=$$(date +%s); \
+		( $(5) ) || exit 1; \
+		echo "$$(( $$(date +%s) - start )) s" > $(BUILD_DIR)/$(1)/$(notdir $(2)).runtime; \
+		echo $$hash > $$record; \
+	fi
+endef
+
+# SYNTHESIS
+RTL = design.json $(wildcard rtl/*.v)
+
+synth:
+	$(call stage,synth,$(BUILD_DIR)/synth/amxeq_slice.v,$(RTL) $(wildcard flow/synth*.tcl),TAPS=$(TAPS),\
+		yosys -c flow/synth.tcl > $(BUILD_DIR)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth/synth.log; exit 1; })
+
+# FLOORPLAN AND SCAN SWAP
+ifeq ($(NETLIST),$(BUILD_DIR)/synth/amxeq_slice.v)
+floorplan: synth
+endif
+
+floorplan:
+	$(call stage,floorplan,$(BUILD_DIR)/floorplan/floorplan.odb,$(NETLIST) flow/setup.tcl flow/floorplan.tcl,,\
+		$(call openroad,floorplan,flow/floorplan.tcl))
+	$(call stage,floorplan,$(BUILD_DIR)/floorplan/scan_swap.odb,$(BUILD_DIR)/floorplan/floorplan.odb flow/setup.tcl flow/scan_swap.tcl,,\
+		$(call openroad,floorplan,flow/scan_swap.tcl))
+
+# POWER GRID
+pdn: floorplan
+	$(call stage,pdn,$(BUILD_DIR)/pdn/pdn.odb,$(BUILD_DIR)/floorplan/scan_swap.odb flow/setup.tcl flow/pdn.tcl,,\
+		$(call openroad,pdn,flow/pdn.tcl))
+
+# PLACEMENT
+global_place: pdn
+	$(call stage,place,$(BUILD_DIR)/place/global_place.odb,$(BUILD_DIR)/pdn/pdn.odb $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl,,\
+		$(call openroad,place,flow/global_place.tcl))
+
+place: global_place
+	$(call stage,place,$(BUILD_DIR)/place/place.odb,$(BUILD_DIR)/place/global_place.odb $(SETUP) flow/place.tcl,,\
+		$(call openroad,place,flow/place.tcl))
+
+# CI
+# The flow through global placement, then the flow checks and the floorplan check on its database.
+ci-flow: global_place ci-checks
+
+ci-checks: global_place
+	@status=0; \
+	$(OPENROAD) flow/ci_checks.tcl > $(BUILD_DIR)/place/ci_checks.log 2>&1 || status=1; \
+	sed -n '/^FLOW CHECKS/,$$p' $(BUILD_DIR)/place/ci_checks.log; \
+	$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/check_floorplan.log 2>&1 || status=1; \
+	sed -n '/^floorplan check/,$$p' $(BUILD_DIR)/place/check_floorplan.log; \
+	[ $$status -eq 0 ] || { tail -n 5 $(BUILD_DIR)/place/ci_checks.log $(BUILD_DIR)/place/check_floorplan.log; exit 1; }
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place
+
+# CLOCK TREE, ROUTING AND VIEWS
+-include flow/back.mk
+
+# LANDING CHECKS
+# Each step runs even when an earlier one failed, and the last line counts them.
+SIGNOFF_CONFIG = signoff/amxeq_slice.toml
+CI_DIR = $(BUILD_DIR)/ci
+
+.PHONY: ci ci-vectors ci-fourstate ci-function ci-early
+
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in ci-vectors ci-fourstate ci-function ci-flow ci-early; do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Generated vectors must equal what their generator makes now.
+ci-vectors:
+	python3 tests/cases/gen_vectors.py
+	rm -rf tests/cases/__pycache__
+	git diff --exit-code --stat -- tests/cases
+
+ci-fourstate:
+	scripts/fourstate.sh > $(CI_DIR)/fourstate.log 2>&1 || { tail -20 $(CI_DIR)/fourstate.log; exit 1; }
+	tail -1 $(CI_DIR)/fourstate.log
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/global_place.odb --out $(CI_DIR)/early
