@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at SS (0.63 V, 100 C) in
+``func`` with 5% OCV and 3% setup uncertainty. Before the clock tree the
+clocks are ideal. Every figure that passes through an SRAM rests on the
+macros' typical-only views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area (um2)
+     - Record
+   * - synthesis at TAPS 3 to 6
+     - synthesis
+     - -164 to -210
+     - -4,387 to -7,344
+     - not run
+     - 
+     - 
+     - 23,194 to 37,355 cells
+     - :doc:`synthesis_taps`
+   * - MAC product register, TAPS 6
+     - synthesis
+     - +35.4
+     - 0
+     - not run
+     - 
+     - 
+     - 39,304 cells, 5,152
+     - :doc:`mac_product`
+   * - first placement, TAPS 5 (netlist before the product register)
+     - detailed placement
+     - -12.9
+     - -201.7
+     - not run
+     - none at a trial global route
+     - 
+     - 38,922 cells, 5,241
+     - :doc:`placement`
+   * - placement, TAPS 6
+     - detailed placement
+     - -7.2
+     - -113.9
+     - not run
+     - 
+     - 
+     - 42,939 cells, 5,872
+     - :doc:`placement`
