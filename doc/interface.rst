@@ -432,3 +432,10 @@ In scan shift, ``scan_en`` and ``test_mode`` are 1 and all three clocks run at
 to 5 on ``core_clk``, chain 6 on ``cfg_clk`` and chain 7 on ``mon_clk``. The
 scan flip-flops have only an inverted output, so each stage inverts. In
 functional mode ``scan_out`` is not defined.
+
+With ``test_mode`` at 1, in shift as well as in capture (``scan_en`` = 0), the
+reset synchronizers are bypassed and each domain's reset follows its port
+directly. A domain is reset at every rising edge of its clock at which its
+reset port is low. It enters reset at the first edge after the port falls and
+leaves it at the first edge after the port rises. The minimum length of 40 ns
+applies in test mode as well.

@@ -34,6 +34,7 @@ module amxeq_slice_tb;
     localparam logic [31:0] C_ABORT = 32'h2;
     localparam logic [31:0] C_LOAD = 32'h4;
     localparam logic [31:0] C_STORE = 32'h8;
+    localparam logic [31:0] BYTES = 32'h8C4A2E17;    // four different bytes
 
     // block phases as STATUS.PHASE reads them
     localparam int P_IDLE = 0;
@@ -65,6 +66,9 @@ module amxeq_slice_tb;
     logic cfg_clk = 1'b0;
     logic mon_clk = 1'b0;
     real core_half = 0.4571428;
+    real mon_half = 3.2;
+    bit shift_clocks = 1'b0;                 // all three clocks at 10 ns for scan shift
+    bit scan_phase = 1'b0;                   // outputs are not judged from scan shift until the resets act
 
     initial begin : core_clock
         real period;
@@ -75,9 +79,10 @@ module amxeq_slice_tb;
         #1.0;
         forever begin
             core_clk = 1'b1;
-            cfg_clk = ~cfg_clk;
+            cfg_clk = shift_clocks | ~cfg_clk;
             #(core_half);
             core_clk = 1'b0;
+            if (shift_clocks) cfg_clk = 1'b0;
             #(core_half);
         end
     end
@@ -86,9 +91,9 @@ module amxeq_slice_tb;
         #2.37;
         forever begin
             mon_clk = 1'b1;
-            #3.2;
+            #(mon_half);
             mon_clk = 1'b0;
-            #3.2;
+            #(mon_half);
         end
     end
 
@@ -468,8 +473,10 @@ module amxeq_slice_tb;
         end
     end
 
+    // In test mode the core leaves reset at the first edge after the port rises.
     function automatic int core_state(longint c);
         if (port_low[0] && c >= core_fall) return S_RESET;
+        if (test_mode) return S_RUN;
         if (c < core_rise + 2) return S_RESET;
         if (c < core_rise + 4) return S_AMBIG;
         return S_RUN;
@@ -556,8 +563,15 @@ module amxeq_slice_tb;
         bit masked;
         bit core_sure;
         bit cfg_sure;
+        int release_edges;
         slot = int'(cycle % RING);
-        masked = (cycle >= core_fall && cycle <= core_fall + 4);
+        masked = (cycle >= core_fall && cycle <= core_fall + 4) || scan_phase;
+
+        // test mode resets the core at the first edge after the port falls
+        if (test_mode && !scan_phase && port_low[0] && cycle > core_fall) begin
+            if (dac_valid !== 1'b0 || dac_data !== 32'h0) fail("DAC output one edge into a test-mode core reset");
+            if (chain_out_valid !== 1'b0) fail("chain_out_valid one edge into a test-mode core reset");
+        end
 
         if (!masked) begin
             case (dac_kind[slot])
@@ -629,8 +643,15 @@ module amxeq_slice_tb;
         end
 
         // AXI ready outputs while a side is surely in reset
-        core_sure = (port_low[0] && cycle >= core_fall + 6) || (!port_low[0] && cycle <= core_rise + 1 && cycle >= core_fall + 6);
-        cfg_sure = (port_low[1] && cycle >= cfg_fall + 8) || (!port_low[1] && cycle <= cfg_rise + 1 && cycle >= cfg_fall + 8);
+        release_edges = test_mode ? 0 : 1;
+        core_sure = (port_low[0] && cycle >= core_fall + 6)
+                    || (!port_low[0] && cycle <= core_rise + release_edges && cycle >= core_fall + 6);
+        cfg_sure = (port_low[1] && cycle >= cfg_fall + 8)
+                   || (!port_low[1] && cycle <= cfg_rise + release_edges && cycle >= cfg_fall + 8);
+        if (scan_phase) begin
+            core_sure = 1'b0;
+            cfg_sure = 1'b0;
+        end
         if ((core_sure || cfg_sure) && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
             fail("AXI ready raised while a domain is in reset");
         end
@@ -882,6 +903,8 @@ module amxeq_slice_tb;
 
     function automatic int mon_word_state();
         if (port_low[0]) return W_LOST;
+        if (test_mode && port_low[2]) return W_LOST;
+        if (test_mode && mon_rise >= 0 && cycle - mon_rise <= 35) return W_MAYBE;
         if (core_rise >= 0 && cycle - core_rise <= 28) return W_MAYBE;
         if (port_low[2]) return (cycle - mon_fall <= 21) ? W_MAYBE : W_LOST;
         if (mon_rise >= 0 && cycle - mon_rise <= 14) return W_LOST;
@@ -1125,7 +1148,7 @@ module amxeq_slice_tb;
 
     always @(posedge cfg_clk) begin
         bit quiet;
-        quiet = port_low[1];
+        quiet = port_low[1] || scan_phase;
         if (quiet) begin
             w_open = 0;
             r_open = 0;
@@ -1678,6 +1701,8 @@ module amxeq_slice_tb;
     task automatic test_regs();
         logic [31:0] data;
         logic [11:0] unmapped [10];
+        logic [11:0] rw_regs [5];
+        logic [31:0] pattern;
         logic [15:0] first;
         int sets [8];
 
@@ -1697,6 +1722,7 @@ module amxeq_slice_tb;
         check_working("after reset");
 
         // read-write fields
+        rw_regs = '{A_CAPTURE, A_ACCUM, A_LOADCNT, A_SETSEL, A_STEP};
         wr(A_CAPTURE, 32'hFFFFFFFF);
         wr(A_ACCUM, 32'hFFFFFFFF);
         wr(A_LOADCNT, 32'hFFFFFFFF);
@@ -1729,6 +1755,18 @@ module amxeq_slice_tb;
         check_config("after partial strobes");
         wr_strb(A_CONTROL, C_START, 4'hE, OKAY);
         check_status("after CONTROL without wstrb[0]", 1);
+
+        // one byte strobe at a time, the other bytes holding distinct values
+        foreach (rw_regs[i]) begin
+            for (int b = 0; b < 4; b++) begin
+                for (int p = 0; p < 2; p++) begin
+                    pattern = p ? ~BYTES : BYTES;
+                    wr(rw_regs[i], pattern);
+                    wr_strb(rw_regs[i], ~pattern, 4'(1 << b), OKAY);
+                    check_config($sformatf("after byte %0d alone to %h", b, rw_regs[i]));
+                end
+            end
+        end
 
         // read-only registers ignore writes
         wr_strb(A_ID, 32'h0, 4'hF, OKAY);
@@ -1782,6 +1820,22 @@ module amxeq_slice_tb;
         set_check_row(5, "partial strobes");
         foreach (sets[i]) set_check_row(sets[i], "after partial writes elsewhere");
 
+        // single bytes of every word of a set
+        set_write_row(9, {8{BYTES}});
+        for (int w = 0; w < 8; w++) begin
+            for (int b = 0; b < 4; b++) begin
+                pattern = (b % 2 == 0) ? ~BYTES : BYTES;
+                wr_strb(A_SET + 12'(32 * 9 + 4 * w), pattern, 4'hF, OKAY);
+                wr_strb(A_SET + 12'(32 * 9 + 4 * w), ~pattern, 4'(1 << b), OKAY);
+                set_mem[9] = merge_word(set_mem[9], w, pattern, 4'hF);
+                set_mem[9] = merge_word(set_mem[9], w, ~pattern, 4'(1 << b));
+                rd_expect(A_SET + 12'(32 * 9 + 4 * w), set_mem[9][32 * w +: 32], 32'hFFFFFFFF,
+                          $sformatf("SET[9][%0d] after byte %0d alone", w, b));
+            end
+        end
+        set_check_row(9, "after single bytes");
+        set_check_row(5, "after single bytes elsewhere");
+
         win_gap_pct = 30;
         win_enable = 1'b1;
         cmd_load(5, win_count + 16'd120);
@@ -1821,6 +1875,7 @@ module amxeq_slice_tb;
 
         // several CONTROL bits: only the first of ABORT, START, STORE, LOAD
         win_enable = 1'b0;
+        set_write_row(7, {rand128(), rand128()});
         wait_cycles(20);
         wr(A_LOADCNT, win_count + 16'd1000);
         wr(A_SETSEL, 32'h0702);
@@ -2461,6 +2516,145 @@ module amxeq_slice_tb;
         check_status("after START clears OVERFLOW", 1);
         check_counts("after START");
         cmd_abort();
+
+        test_mode_resets();
+        scan_shift_recovery();
+    endtask
+
+    // With test_mode set, each domain is reset at every edge of its clock at which its port is low.
+    task automatic test_mode_resets();
+        logic [31:0] data;
+        int drops_before;
+
+        // core, with windows and chain words running through it
+        win_gap_pct = 0;
+        win_enable = 1'b1;
+        @(posedge core_clk);
+        test_mode <= #(DRIVE) 1'b1;
+        wait_cycles(10);
+        random_chain(60);
+        wait_cycles(20);
+        reset_pulse(3'b001, RESET_MIN);
+        wait_chain_idle();
+        wait_cycles(20);
+        check_window_count("after a test-mode core reset");
+        check_working("after a test-mode core reset");
+        check_status("after a test-mode core reset", 1);
+        set_check_row(1, "after a test-mode core reset");
+        cmd_load(1, win_count + 16'd100);
+        wait_load_applied();
+
+        // cfg, with a read response waiting
+        wr(A_CAPTURE, 32'h5A5A);
+        wr(A_SETSEL, 32'h0A05);
+        wr(A_STEP, 5);
+        @(posedge cfg_clk);
+        s_axi_araddr <= #(DRIVE) A_CAPTURE;
+        s_axi_arvalid <= #(DRIVE) 1'b1;
+        s_axi_rready <= #(DRIVE) 1'b0;
+        for (int i = 0; i < 50 && s_axi_arready !== 1'b1; i++) @(posedge cfg_clk);
+        s_axi_arvalid <= #(DRIVE) 1'b0;
+        for (int i = 0; i < 50 && s_axi_rvalid !== 1'b1; i++) @(posedge cfg_clk);
+        if (s_axi_rvalid !== 1'b1) fail("read of CAPTURE_START never answered");
+
+        // The port falls after the next core_clk edge, so the reset acts at the cfg_clk edge after that.
+        #(0.3ns);
+        rst_hold[1] = 1'b1;
+        @(posedge cfg_clk);
+        #(DRIVE);
+        if (s_axi_rvalid !== 1'b0) fail("read response still valid one edge into a test-mode cfg reset");
+        wait_cycles(RESET_MIN);
+        rst_hold[1] = 1'b0;
+        wait_cycles(2);
+        check_config("after a test-mode cfg reset");
+        check_status("after a test-mode cfg reset", 1);
+
+        // mon, with a word in the input register and another on the port as the port falls
+        wait_mon_drained();
+        wait_cycles(20);
+        check_drops("before a test-mode mon reset");
+        drops_before = drop_count;
+        @(posedge mon_clk);
+        #(1ns);
+        mon_push(T_DUP, mon_word(0, 0, 8'd1));
+        mon_push(T_DUP, mon_word(1, 0, 8'd2));
+        @(posedge mon_clk);
+        @(posedge mon_clk);
+        #(1ns);
+        rst_hold[2] = 1'b1;
+        for (int i = 0; i < 3; i++) mon_push(T_LOST, mon_word(i, i, 8'(i)));
+        wait_cycles(RESET_MIN);
+        rst_hold[2] = 1'b0;
+        wait_cycles(60);
+        rd(A_DROP, data);
+        if (int'(data) != drops_before) begin
+            fail($sformatf("DROP_COUNT %0d after a test-mode mon reset, expected %0d", data, drops_before));
+        end
+        for (int i = 0; i < 3; i++) mon_push(T_OUT, mon_word(i, i, 8'(i)));
+        wait_mon_drained();
+        wait_cycles(20);
+        check_drops("after a test-mode mon reset");
+
+        @(posedge core_clk);
+        test_mode <= #(DRIVE) 1'b0;
+        wait_cycles(10);
+        win_enable = 1'b0;
+    endtask
+
+    // Scan shift leaves every flip-flop and SRAM of the netlist undefined, so only the resets restore the block.
+    task automatic scan_shift_recovery();
+        real nominal;
+
+        wait_chain_idle();
+        wait_mon_drained();
+        wait_cycles(10);
+        scan_phase = 1'b1;
+        @(posedge core_clk);
+        test_mode <= #(DRIVE) 1'b1;
+        scan_en <= #(DRIVE) 1'b1;
+        nominal = core_half;
+        core_half = 5.0;
+        mon_half = 5.0;
+        shift_clocks = 1'b1;
+        repeat (300) begin
+            @(posedge core_clk);
+            scan_in <= #(DRIVE) 8'(rand32());
+        end
+
+        // capture mode, resets, then functional mode
+        scan_en <= #(DRIVE) 1'b0;
+        scan_in <= #(DRIVE) 8'h00;
+        wait_cycles(2);
+        shift_clocks = 1'b0;
+        core_half = nominal;
+        mon_half = 3.2;
+        rst_hold = 3'b111;
+        wait_cycles(20);
+        scan_phase = 1'b0;
+        @(posedge core_clk);
+        test_mode <= #(DRIVE) 1'b0;
+        wait_cycles(RESET_MIN);
+        rst_hold = 3'b000;
+        wait_cycles(8);
+
+        // defaults, then a set written, loaded and used
+        for (int s = 0; s < 64; s++) set_known[s] = 1'b0;
+        rd_expect(A_ID, 32'h414D5810 | taps, 32'hFFFFFFFF, "ID after scan shift");
+        check_status("after scan shift", 1);
+        check_config("after scan shift");
+        check_working("after scan shift");
+        rd_expect(A_WINCNT, 0, 32'hFFFFFFFF, "WINDOW_COUNT after scan shift");
+        check_counts("after scan shift");
+        write_random_sets(4, 1, 40);
+        win_enable = 1'b1;
+        cmd_load(4, win_count + 16'd100);
+        wait_load_applied();
+        random_chain(ncoef);
+        for (int i = 0; i < 3; i++) mon_push(T_OUT, mon_word(i, i, 8'(i)));
+        wait_chain_idle();
+        wait_mon_drained();
+        wait_cycles(20);
+        check_drops("after scan shift");
         win_enable = 1'b0;
     endtask
 
