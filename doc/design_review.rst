@@ -41,8 +41,8 @@ Plan review
      - Capture start, loopback end and set-load application happen at
        programmed window counts. A chain word that arrives early passes
        unchanged and sets ``EARLY_CHAIN``.
-     - ``+test=lane``: each event in the cycle of its count. ``+test=chain``:
-       an early word
+     - ``+test=chain``: capture and accumulate start in the cycle of their
+       counts, and an early word. ``+test=coef``: a load at ``LOAD_COUNT``
    * - 3
      - At 16 bits a coefficient, a set needs 320 bits, which is two rows and
        only 32 sets. The macro has no write mask, so a 32-bit AXI write put
@@ -51,8 +51,8 @@ Plan review
      - A set is ``4*TAPS`` fields of 10 bits in one row, and a load clears
        the lower 6 working bits. An AXI write to a set is a read-merge-write
        of the row.
-     - ``+test=axi``: single words with partial ``wstrb``, read back.
-       ``+test=fir_sets``: the loaded set against the model
+     - ``+test=regs``: single words with partial ``wstrb``, read back, then
+       the loaded set through the FIR against the model
    * - 4
      - A cfg reset in idle leaves ``CAPTURE_START`` at its old value, because
        the register file's gate opens only on a write and AXI is held off
@@ -60,9 +60,9 @@ Plan review
      - serious
      - Every clock gate's enable is ORed with its domain's synchronized
        reset, and the minimum reset length counts the gate latch.
-     - four-state Icarus run. ``+test=reset_core``, ``+test=reset_cfg``,
-       ``+test=reset_mon``: every default read in the first cycle after
-       reset. ``+test=reset_min``
+     - four-state Icarus run. ``+test=regs``: every default read in the
+       first access after reset. ``+test=rst_core``, ``+test=rst_cfg``,
+       ``+test=rst_mon``, ``+test=rst_min_req``
    * - 5
      - With request and acknowledge both at 1, a cfg reset alone clears the
        request toggle, and the core serves a request made of default
@@ -71,8 +71,9 @@ Plan review
      - serious
      - Both ends of the handshake are held clear while either domain is in
        reset. The AXI ready outputs stay 0 while cfg or core is in reset.
-     - ``+test=reset_cfg``, ``+test=reset_core``: reset in mid-request, then
-       an access in the first cycle after. ``+test=reset_min``
+     - ``+test=rst_cfg``, ``+test=rst_core``: reset in mid-request, then
+       an access in the first cycle after. ``+test=rst_min_req``: 40 ns
+       resets in every cycle of a request
    * - 6
      - With both FIFO pointers at 3, a mon reset alone clears only the write
        pointer. The read side then sees (0 - 3) mod 16 = 13 words and
@@ -80,7 +81,8 @@ Plan review
      - serious
      - A core or mon reset flushes both sides of the FIFO, and each side
        stays held until the other has left reset.
-     - ``+test=reset_mon``: reset in mid-stream. ``+test=reset_min``
+     - ``+test=rst_mon``: reset in mid-stream. ``+test=rst_min_fifo``: 40 ns
+       resets in every cycle of a FIFO transfer
    * - 7
      - A core reset that ends between lane-total words 11 and 12 makes word
        12 index 0. The offset of 8 stays, and all later totals are added to
@@ -90,7 +92,7 @@ Plan review
        reset words are ignored until valid has been low for a cycle. The
        integration notes state that a slice reset alone is out of step with
        the lane.
-     - ``+test=reset_core``: reset during a lane-total sequence, then a full
+     - ``+test=rst_core``: reset during a lane-total sequence, then a full
        sequence
    * - 8
      - 8,191 distinct samples and one repeated sample bring the count to
@@ -99,7 +101,7 @@ Plan review
      - serious
      - Capture writes 0x80 into each loopback byte of its row, samples are
        clipped to -127, and only a write that finds 0x80 is counted.
-     - ``+test=loopback``: repeated and missing words, the count and
+     - ``+test=workload``: repeated and held-back words, the count and
        ``COMPLETE``
    * - 9
      - An offset of 100 ps built from buffers at SS is about 55 ps at FF,
@@ -132,7 +134,7 @@ Plan review
      - minor
      - Outside the loopback phase the core side drains the FIFO and counts
        the words in ``DROP_COUNT``.
-     - ``+test=loopback``: a continuous stream over two blocks
+     - ``+test=twoblocks``: a continuous stream over two blocks
    * - 13
      - The platform's SRAM models write the new data ORed with the old word,
        so a row written again reads back wrong in the second block. The
@@ -140,7 +142,7 @@ Plan review
      - minor
      - Each ``sram_*`` wrapper has a model of ours that overwrites, named as
        the macro's model in the signoff configuration.
-     - ``+test=workload``: two blocks with different data
+     - ``+test=twoblocks``: two blocks with different data
    * - 14
      - If each slice saturates the chain, 17 slices at +133.7 M followed by
        15 at -133.7 M clip at 2^31 - 1 on the way and end at 142 M instead
@@ -197,8 +199,9 @@ the plan and, where it shows at the ports, in the interface specification.
      - The lane holds ``win_valid`` low from the assertion of
        ``core_rst_n`` until 4 core cycles after its release (the interface
        specification, section Resets).
-     - ``+test=reset_core``: first window after release numbered 0.
-       ``+test=lane``
+     - ``+test=coef``: windows held back 4 cycles after release, first
+       window numbered 0. The spread between slices is a lane property that a
+       single-slice testbench cannot show
    * - 19
      - Worked edge by edge with the sample still taken from ``x`` in the MAC
        cycle, row ``n+1`` lands one cycle before MAC 10 of row ``n`` has
@@ -217,14 +220,15 @@ the plan and, where it shows at the ports, in the interface specification.
      - During loopback the lane replays the captured windows, and the
        receiver stamps each sample with the number of the matching captured
        window.
-     - ``+test=loopback``
+     - ``+test=workload``: replayed samples stamped with captured window
+       numbers fill all 8,192 bytes
    * - 21
      - A core reset alone during an AXI access that has been accepted and
        passed to the core side clears the core end of the handshake. No
        response ever comes, and the master hangs.
      - serious
      - The cfg side ends such an access with one ``SLVERR``.
-     - ``+test=reset_core``: reset in mid-access, then an access in the
+     - ``+test=rst_core``: reset in mid-access, then an access in the
        first cycle after
    * - 22
      - A large lane total added to a working coefficient near +32,767 wraps
@@ -232,12 +236,12 @@ the plan and, where it shows at the ports, in the interface specification.
        error.
      - serious
      - The update is added at full width and saturated to 16 bits.
-     - ``+test=chain``: lane totals at full scale
+     - ``+test=coef``: 0x7FF0 plus +0x20 stays 0x7FFF, and the -32,768 end
    * - 23
      - A set load applied in the middle of a lane-total sequence gets the
        rest of the total added on top, and the active copy is reloaded at the
        end from a half-updated set.
      - serious
-     - The load wins. The word of that cycle and the rest of the sequence
-       are ignored, and the active copy is not reloaded at its end.
-     - ``+test=fir_sets``
+     - The load wins. The rest of the sequence is ignored, and the active
+       copy is not reloaded at its end.
+     - ``+test=coef``: a load inside a lane total
