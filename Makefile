@@ -123,3 +123,20 @@ ci-function:
 
 ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/global_place.odb --out $(CI_DIR)/early
+
+# FULL SIGN-OFF
+# The whole run judges the drop at SS; the FF drop needs a run of its own. The own checks follow.
+.PHONY: signoff power-sources
+
+power-sources: final
+	FINAL_DB=$(BUILD_DIR)/final/amxeq_slice.odb SOURCES_OUT=$(BUILD_DIR)/final/power_sources.toml \
+		$(OPENROAD) scripts/power_sources.tcl > $(BUILD_DIR)/final/power_sources.log 2>&1
+	diff -q $(BUILD_DIR)/final/power_sources.toml signoff/power_sources.toml
+
+signoff: final power-sources
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(BUILD_DIR)/final --out $(BUILD_DIR)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(BUILD_DIR)/final -D power_corner=FF --only power,ir \
+		--out $(BUILD_DIR)/signoff/ir_ff || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status

@@ -2,7 +2,9 @@
 # mon_clk is asynchronous to core_clk. Every crossing ends in a two-flop synchronizer or in the FIFO word register,
 # and is bounded by one core period without clock latency, so that the synchronizer keeps nearly a full cycle
 # to settle. Hold between unrelated clocks has no meaning, so it is cut on the same paths.
-set crossing_bound 914.286
+# In scan shift every clock runs at 10 ns and the reset ports carry a 30% budget, so the bound follows core_clk's
+# period in the mode.
+set crossing_bound [get_property [get_clocks core_clk] period]
 
 # Core to monitor: synchronized core reset, which flushes the FIFO write side
 set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_mon.u_core_rst_sync.stage1*/D]

@@ -7,12 +7,8 @@ source $sdc_dir/clocks_func.tcl
 # The functional mode holds scan and test inputs low: scan muxes pass functional data, clock gates follow their
 # enables, and the domain resets come from the reset synchronizers.
 set_case_analysis 0 [get_ports test_mode]
-if {[info exists ::flow_scan_free] && $::flow_scan_free} {
-    # Flow variant only. scan_en stays free so that the shift paths are seen and get hold repair; it is static
-    # in use, so the input only has to settle within a core cycle.
-    set_input_delay -clock core_clk -max 0 [get_ports scan_en]
-    set_input_delay -clock core_clk -min 0 [get_ports scan_en]
-} else {
+set scan_free [expr {[info exists ::flow_scan_free] && $::flow_scan_free}]
+if {!$scan_free} {
     # Functional mode, scan shift disabled at the scan muxes and clock-gate test enables
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -22,6 +18,12 @@ source $sdc_dir/derates.tcl
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
+if {$scan_free} {
+    # Flow variant only. scan_en stays free so that the shift paths are seen and get hold repair; it is static
+    # in use, so the input only has to settle within a core cycle.
+    set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+}
 array set port_budget {
     window  410
     total   500
@@ -41,10 +43,10 @@ source $sdc_dir/ports_mon.tcl
 foreach {clock chains} {core_clk {0 1 2 3 4 5} cfg_clk {6} mon_clk {7}} {
     set scan_budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
     foreach chain $chains {
-        set_input_delay -clock $clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
-        set_input_delay -clock $clock -min 0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay -clock $clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
-        set_output_delay -clock $clock -min 0 [get_ports "scan_out\[$chain\]"]
+        set_input_delay {*}[at_mean_arrival $clock] -max $scan_budget [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}[at_mean_arrival $clock] -max $scan_budget [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_out\[$chain\]"]
     }
 }
 

@@ -62,6 +62,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 # hold buffers in front of some 550 SRAM inputs.
 set channel_width 8.1
 set halo 1.0
+
+# Macros stacked in a column stand 0.96 um apart (20 M4 pitches). Abutted, the lowest read pin of
+# the upper macro lies 30 nm above the lower macro's M4 blockage, and its wire breaks M4 spacing.
+set stack_gap 0.96
 set columns {
     fakeram7_256x32 MY {u_loopback\.g_bank\[[0-3]\]}
     fakeram7_256x32 R0 {u_loopback\.g_bank\[[4-7]\]}
@@ -106,8 +110,9 @@ foreach {master_name orient expression} $columns {
     set y $core_ly
     foreach name $names {
         place_macro -macro_name $name -location [list $x $y] -orientation $orient
-        set y [expr {$y + $height}]
+        set y [expr {$y + $height + $stack_gap}]
     }
+    set y [expr {$y - $stack_gap}]
     set x [expr {$x + $width}]
     if {$orient eq "MY"} {
         set x [expr {$x + $channel_width}]

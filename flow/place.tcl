@@ -7,7 +7,9 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design
+# A margin of 15% under the library's slew limit, since the scan enable and other wide nets grow
+# by the time they are routed.
+repair_design -slew_margin 15 -cap_margin 10
 
 # SETUP REPAIR
 # SLVT is allowed here only, for paths that LVT cannot close.

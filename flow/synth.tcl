@@ -59,7 +59,7 @@ abc -liberty $lvt_lib -constr $constr_file -D $abc_target
 # NETLIST CLEANUP
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 
 # REPORTS

@@ -1,11 +1,16 @@
-include = "signoff/amxeq_slice.limits.toml"
+include = ["signoff/amxeq_slice.limits.toml", "$power_sources"]
 design = "design.json"
 related_clocks = [["cfg_clk", "core_clk"]]   # cfg_clk is core_clk/2 from the chip divider, edges aligned
 
+[vars]
+final = "build/final"             # folder of the final database and GDS
+power_sources = "signoff/power_sources.toml"
+power_corner = "SS"                # the drop is judged at SS here and at FF by a run with -D power_corner=FF
+
 [files]
 synth = "build/synth/amxeq_slice.v"
-odb = "build/route/final.odb"
-gds = "build/route/final.gds"
+odb = "$final/amxeq_slice.odb"
+gds = "$final/amxeq_slice.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -27,6 +32,13 @@ vars = { flow_scan_free = "0" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# POWER
+# The feed points are where the lane grid's straps cross the block's M9 supply straps.
+
+[power]
+mode = "func"
+corner = "$power_corner"
 
 # SCAN PORTS IN FUNC
 # The limits budget the scan ports in shift only. In func they carry no data, and the SDC keeps the shift budget
@@ -66,17 +78,22 @@ modes = ["func"]
 reason = "asynchronous reset ports into their own reset synchronizers"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "mon_rst_n"]
-to = ["u_mon.u_core_rst_sync.stage1", "u_loopback.u_mon_rst_sync.stage1"]
-modes = ["shift"]
-reason = "test mode hands each domain reset to its port, which is timed on its own clock and crosses into the other domain through the same synchronizers as the synchronized reset"
-
-[[crossing]]
 scheme = "qualified"
 from = ["fifo_words"]
 to = ["u_loopback.word"]
 reason = "monitor FIFO entries, read into the core word register only after the synchronized write pointer shows them written"
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1 and 0 are ignored"
 
 # SCAN
 

@@ -1,0 +1,44 @@
+FINAL = $(BUILD_DIR)/final/amxeq_slice
+
+.PHONY: cts route final signoff-own
+
+# CLOCK TREE AND SKEW SCHEDULE
+CTS_SCRIPTS = flow/cts.tcl flow/skew_apply.tcl flow/clock_query.tcl flow/skew_schedule.csv
+
+cts: place
+	$(call stage,cts,$(BUILD_DIR)/cts/cts.odb,$(BUILD_DIR)/place/place.odb $(SETUP) $(CTS_SCRIPTS),,\
+		$(OPENROAD) -log $(BUILD_DIR)/cts/cts.log flow/cts.tcl > /dev/null)
+
+# ROUTING
+route: cts
+	$(call stage,route,$(BUILD_DIR)/route/route.odb,$(BUILD_DIR)/cts/cts.odb $(SETUP) flow/route.tcl,,\
+		$(OPENROAD) -log $(BUILD_DIR)/route/route.log flow/route.tcl > /dev/null)
+
+# FINAL DATABASE, PARASITICS, GDS AND HAND-OFF VIEWS
+VIEW_INPUTS = $(FINAL).odb $(FINAL)_ss.spef $(FINAL)_ff.spef $(SDC) flow/one_corner.tcl flow/views.tcl
+VIEW = $(OPENROAD) -log $(BUILD_DIR)/final/$(1)_$(2)_$(3).log flow/views.tcl > /dev/null
+
+final: route
+	$(call stage,final,$(FINAL).odb,$(BUILD_DIR)/route/route.odb $(SETUP) flow/final.tcl,,\
+		$(OPENROAD) -log $(BUILD_DIR)/final/final.log flow/final.tcl > /dev/null)
+	$(call stage,final,$(FINAL).gds,$(FINAL).def flow/stream_gds.py,,\
+		klayout -zz -rd design=amxeq_slice -rd def_file=$(FINAL).def -rd gds_file=$(FINAL).gds \
+			-r flow/stream_gds.py > $(BUILD_DIR)/final/stream_gds.log 2>&1)
+	$(call stage,final,$(FINAL)_ss.lib,$(VIEW_INPUTS),,\
+		VIEW_CORNER=ss VIEW_MODE=func VIEW_KIND=liberty $(call VIEW,liberty,ss,func))
+	$(call stage,final,$(FINAL)_ff.lib,$(VIEW_INPUTS),,\
+		VIEW_CORNER=ff VIEW_MODE=func VIEW_KIND=liberty $(call VIEW,liberty,ff,func))
+	$(call stage,final,$(FINAL)_func.sdc,$(VIEW_INPUTS),,\
+		VIEW_CORNER=ss VIEW_MODE=func VIEW_KIND=sdc $(call VIEW,sdc,ss,func))
+	$(call stage,final,$(FINAL)_shift.sdc,$(VIEW_INPUTS),,\
+		VIEW_CORNER=ss VIEW_MODE=shift VIEW_KIND=sdc $(call VIEW,sdc,ss,shift))
+
+# OWN SIGN-OFF CHECKS
+# Every check runs, and the target fails if any of them missed.
+signoff-own: final
+	@mkdir -p $(BUILD_DIR)/signoff_own
+	@status=0; \
+	$(OPENROAD) -log $(BUILD_DIR)/signoff_own/check_clocks.log scripts/check_clocks.tcl || status=1; \
+	$(OPENROAD) -log $(BUILD_DIR)/signoff_own/check_cells.log scripts/check_cells.tcl || status=1; \
+	scripts/scan_shift.sh || status=1; \
+	exit $$status
