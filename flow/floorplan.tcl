@@ -99,6 +99,7 @@ set field_lx [expr {$core_ux - $field_width}]
 
 # Columns are filled from the south edge up and from west to east.
 set x $field_lx
+set field_uy $core_ly
 foreach {master_name orient expression} $columns {
     set master [[ord::get_db] findMaster $master_name]
     set width [microns [$master getWidth]]
@@ -113,12 +114,12 @@ foreach {master_name orient expression} $columns {
         set y [expr {$y + $height + $stack_gap}]
     }
     set y [expr {$y - $stack_gap}]
+    set field_uy [expr {max($field_uy, $y)}]
     set x [expr {$x + $width}]
     if {$orient eq "MY"} {
         set x [expr {$x + $channel_width}]
     }
 }
-set field_uy $y
 
 # COEFFICIENT SRAM
 # At the west end of the north band, flush with the west and north core edges, mirrored so that
