@@ -245,3 +245,48 @@ the plan and, where it shows at the ports, in the interface specification.
      - The load wins. The rest of the sequence is ignored, and the active
        copy is not reloaded at its end.
      - ``+test=coef``: a load inside a lane total
+
+Found during design
+-------------------
+
+These faults were found by runs after the plan was fixed. The architecture
+did not change, so no second plan review was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 24
+     - The MAC multiplied and accumulated in one cycle. After synthesis the
+       path was 1,042 ps against 857 ps required at SS, more than a late
+       clock of at most 100 ps can cover.
+     - serious
+     - The product is registered, so the accumulator loop holds only the
+       28-bit add and stays one cycle long. A block takes one cycle more.
+     - synthesis and placement timing at SS, ``+test=workload`` gradients
+   * - 25
+     - The loopback byte merge was written as a variable part-select in a
+       combinational block. Yosys read it differently from Verilator and
+       Icarus, so the mutant check's reference run failed while every
+       simulation passed.
+     - serious
+     - The merge is written as four byte multiplexers.
+     - ``signoff`` mutants and gatesim, ``+test=workload``
+   * - 26
+     - The loopback banks stood abutted in their columns. The lowest read
+       pin of each upper macro lies 30 nm above the blockage of the macro
+       below, and its wire broke M4 spacing (6 router markers).
+     - serious
+     - Macros in a column stand 0.96 um apart.
+     - ``signoff`` routing
+   * - 27
+     - One tie-low cell drove 19 constant inputs across the die, with a
+       slew of 756 ps against 320 ps.
+     - minor
+     - Synthesis gives each constant its own tie cell.
+     - ``signoff`` electrical
