@@ -54,3 +54,21 @@ macros' typical-only views and is an estimate.
      - 
      - 42,939 cells, 5,872
      - :doc:`placement`
+   * - first routed pass (signoff run 1)
+     - GDS, whole signoff
+     - -11.4
+     - -57
+     - -8.3 ps (shift, FF)
+     - none
+     - 6 router markers
+     - 47,793 cells, 6,372
+     - :doc:`first_route`
+   * - second routed pass (signoff run 2, recorded)
+     - GDS, whole signoff
+     - -2.5
+     - -2.5
+     - +3.7 ps (FF)
+     - none
+     - 0
+     - 48,759 cells, 6,441
+     - :doc:`second_route`
