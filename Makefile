@@ -125,18 +125,22 @@ ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/global_place.odb --out $(CI_DIR)/early
 
 # FULL SIGN-OFF
-# The whole run judges the drop at SS; the FF drop needs a run of its own. The own checks follow.
+# Sign-off reads the database after the ECO. The whole run judges the drop at SS; the FF drop needs a
+# run of its own. The own checks follow.
 .PHONY: signoff power-sources
+SIGNED = $(BUILD_DIR)/eco_final
 
-power-sources: final
-	FINAL_DB=$(BUILD_DIR)/final/amxeq_slice.odb SOURCES_OUT=$(BUILD_DIR)/final/power_sources.toml \
-		$(OPENROAD) scripts/power_sources.tcl > $(BUILD_DIR)/final/power_sources.log 2>&1
-	diff -q $(BUILD_DIR)/final/power_sources.toml signoff/power_sources.toml
+power-sources: eco
+	FINAL_DB=$(SIGNED)/amxeq_slice.odb SOURCES_OUT=$(SIGNED)/power_sources.toml \
+		$(OPENROAD) scripts/power_sources.tcl > $(SIGNED)/power_sources.log 2>&1
+	diff -q $(SIGNED)/power_sources.toml signoff/power_sources.toml
 
-signoff: final power-sources
+signoff: eco power-sources
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(BUILD_DIR)/final --out $(BUILD_DIR)/signoff/full || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(BUILD_DIR)/final -D power_corner=FF --only power,ir \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) --out $(BUILD_DIR)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) -D power_corner=FF --only power,ir \
 		--out $(BUILD_DIR)/signoff/ir_ff || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
+	FINAL_DIR=$(SIGNED) $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	FINAL_DB=$(SIGNED)/amxeq_slice.odb $(OPENROAD) scripts/check_cells.tcl || status=1; \
+	scripts/scan_shift.sh $(SIGNED)/amxeq_slice.v || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 FINAL = $(BUILD_DIR)/final/amxeq_slice
 
-.PHONY: cts route final signoff-own
+.PHONY: cts route final eco signoff-own
 
 # CLOCK TREE AND SKEW SCHEDULE
 CTS_SCRIPTS = flow/cts.tcl flow/skew_apply.tcl flow/clock_query.tcl flow/skew_schedule.csv
@@ -32,6 +32,29 @@ final: route
 		VIEW_CORNER=ss VIEW_MODE=func VIEW_KIND=sdc $(call VIEW,sdc,ss,func))
 	$(call stage,final,$(FINAL)_shift.sdc,$(VIEW_INPUTS),,\
 		VIEW_CORNER=ss VIEW_MODE=shift VIEW_KIND=sdc $(call VIEW,sdc,ss,shift))
+
+# ECO ON THE ROUTED DATABASE
+# The last violations are fixed on the routed and extracted design, and the result gets a final
+# folder of its own, which sign-off reads.
+ECO_FINAL = $(BUILD_DIR)/eco_final/amxeq_slice
+ECO_VIEW_INPUTS = $(ECO_FINAL).odb $(ECO_FINAL)_ss.spef $(ECO_FINAL)_ff.spef $(SDC) flow/one_corner.tcl flow/views.tcl
+
+eco: final
+	$(call stage,eco,$(BUILD_DIR)/eco/eco.odb,$(FINAL).odb $(FINAL)_ss.spef $(SETUP) flow/eco.tcl flow/clock_query.tcl,,\
+		$(OPENROAD) -log $(BUILD_DIR)/eco/eco.log flow/eco.tcl > /dev/null)
+	$(call stage,eco_final,$(ECO_FINAL).odb,$(BUILD_DIR)/eco/eco.odb $(SETUP) flow/final.tcl,,\
+		FINAL_INPUT=eco/eco.odb FINAL_NAME=eco_final $(OPENROAD) -log $(BUILD_DIR)/eco_final/final.log flow/final.tcl > /dev/null)
+	$(call stage,eco_final,$(ECO_FINAL).gds,$(ECO_FINAL).def flow/stream_gds.py,,\
+		klayout -zz -rd design=amxeq_slice -rd def_file=$(ECO_FINAL).def -rd gds_file=$(ECO_FINAL).gds \
+			-r flow/stream_gds.py > $(BUILD_DIR)/eco_final/stream_gds.log 2>&1)
+	$(call stage,eco_final,$(ECO_FINAL)_ss.lib,$(ECO_VIEW_INPUTS),,\
+		FINAL_NAME=eco_final VIEW_CORNER=ss VIEW_MODE=func VIEW_KIND=liberty $(call VIEW,liberty,ss,func))
+	$(call stage,eco_final,$(ECO_FINAL)_ff.lib,$(ECO_VIEW_INPUTS),,\
+		FINAL_NAME=eco_final VIEW_CORNER=ff VIEW_MODE=func VIEW_KIND=liberty $(call VIEW,liberty,ff,func))
+	$(call stage,eco_final,$(ECO_FINAL)_func.sdc,$(ECO_VIEW_INPUTS),,\
+		FINAL_NAME=eco_final VIEW_CORNER=ss VIEW_MODE=func VIEW_KIND=sdc $(call VIEW,sdc,ss,func))
+	$(call stage,eco_final,$(ECO_FINAL)_shift.sdc,$(ECO_VIEW_INPUTS),,\
+		FINAL_NAME=eco_final VIEW_CORNER=ss VIEW_MODE=shift VIEW_KIND=sdc $(call VIEW,sdc,ss,shift))
 
 # OWN SIGN-OFF CHECKS
 # Every check runs, and the target fails if any of them missed.

@@ -1,6 +1,7 @@
-set stage_input route/route.odb
+# The ECO pass writes its own final folder from the ECO database.
+set stage_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "route/route.odb"}]
 source flow/setup.tcl
-set out_dir $build_dir/final
+set out_dir $build_dir/[expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "final"}]
 file mkdir $out_dir
 
 # DATABASE, DEF AND NETLIST

@@ -1,5 +1,5 @@
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
-set final_dir $build_dir/final
+set final_dir $build_dir/[expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "final"}]
 set view_corner $::env(VIEW_CORNER)
 set view_mode $::env(VIEW_MODE)
 set view_kind $::env(VIEW_KIND)

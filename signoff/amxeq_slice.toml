@@ -3,7 +3,7 @@ design = "design.json"
 related_clocks = [["cfg_clk", "core_clk"]]   # cfg_clk is core_clk/2 from the chip divider, edges aligned
 
 [vars]
-final = "build/final"             # folder of the final database and GDS
+final = "build/eco_final"         # folder of the final database and GDS, after the ECO
 power_sources = "signoff/power_sources.toml"
 power_corner = "SS"                # the drop is judged at SS here and at FF by a run with -D power_corner=FF
 

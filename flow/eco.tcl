@@ -1,0 +1,107 @@
+set stage_input final/amxeq_slice.odb
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/clock_query.tcl
+set block [ord::get_db_block]
+set out_dir $build_dir/eco
+file mkdir $out_dir
+
+# PARASITICS OF THE ROUTED DESIGN
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/final/${design}_$corner.spef
+}
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+remove_fillers
+global_route -start_incremental
+
+# Cells as routed, to find the nets whose pins move
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REGISTERS ON TRUNK NETS
+# The tree builder hangs a few registers straight on a trunk net, among the inputs of the next
+# buffers, and the far ones see the trunk's slow edge (132 ps at TT against 60). Each gets a leaf
+# buffer of its own beside it.
+set touched {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers < 2} {
+        continue
+    }
+    foreach iterm $registers {
+        set name eco_leaf[llength $touched]
+        set buffer [insert_ahead [list $iterm] $name BUFx4_ASAP7_75t_R]
+        lassign [[$iterm getInst] getLocation] x y
+        $buffer setLocation $x $y
+        lappend touched $net [$buffer findITerm Y]
+        puts "leaf buffer $name for [[$iterm getInst] getName] on [$net getName]"
+    }
+}
+
+# SETUP
+# The last setup misses are fixed by sizing and buffering only, with SLVT allowed as in repair.
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+
+# WIRES OF CHANGED NETS
+# Every net on a new, moved or resized cell loses its detailed wires and is routed again.
+set changed_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "nets routed again: [dict size $changed_nets]"
+global_route -end_incremental
+
+# ROUTE AND FILL
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+if {![design_is_routed]} {
+    error "detailed route left unrouted nets"
+}
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $out_dir/eco.odb
