@@ -13,8 +13,9 @@ is judged against the FF value.
 Offsets
 -------
 
-As routed means the second routed pass, ``scripts/check_clocks.tcl`` on its
-final database (the same figures in ``func`` and ``shift``).
+As routed means the database after the ECO on the second routed pass,
+``scripts/check_clocks.tcl`` on its final folder (the same figures in ``func``
+and ``shift``).
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +36,9 @@ final database (the same figures in ``func`` and ``shift``).
        clocks. The early clock covers it without hold buffers, while setup
        into the macros and the read path keep over 380 ps at SS.
      - -50
-     - -43.5
+     - -42.6
      - -40
-     - -40.9
+     - -40.0
    * - ``acc_late_g0``
      - accumulators of MAC lane 0, behind ``u_lms.g_lane[0].u_lane.u_gate``
      - product register, 28-bit add into the accumulator ring
@@ -45,36 +46,36 @@ final database (the same figures in ``func`` and ``shift``).
        than the tree's skew. The ring feeds itself on the same branch, and
        its readout into the chain register has over 300 ps to give.
      - +30
-     - +28.7
+     - +29.5
      - +7
-     - +2.9
+     - +3.7
    * - ``acc_late_g1``
      - accumulators of MAC lane 1
      - as lane 0
      - as lane 0
      - +30
-     - +34.1
+     - +34.9
      - +7
-     - +2.8
+     - +3.7
    * - ``acc_late_g2``
      - accumulators of MAC lane 2
      - as lane 0
      - as lane 0
      - +30
-     - +35.4
+     - +36.2
      - +7
-     - +4.6
+     - +5.4
    * - ``acc_late_g3``
      - accumulators of MAC lane 3
      - as lane 0
      - as lane 0
      - +30
-     - +33.9
+     - +34.7
      - +7
-     - +4.1
+     - +4.9
 
 Every group lies within 15 ps of its plan at both corners, and the largest
-offset of any single sink is 49.5 ps, under the 100 ps limit. The SRAM rows
+offset of any single sink is 48.6 ps, under the 100 ps limit. The SRAM rows
 rest on the macros' typical-only timing views and are estimates.
 
 Limits around the schedule
@@ -83,7 +84,7 @@ Limits around the schedule
 .. list-table::
    :header-rows: 1
 
-   * - Figure (second routed pass)
+   * - Figure (after the ECO)
      - SS
      - FF
      - Limit
@@ -100,7 +101,7 @@ Limits around the schedule
      - 235.3 ps
      - 350 ps
    * - hold buffers, share of standard-cell area
-     - 5.35% (344.7 of 6,441.1 um2)
+     - 5.39% (347.4 of 6,444.0 um2)
      -
      - 10%
 

@@ -72,3 +72,12 @@ macros' typical-only views and is an estimate.
      - 0
      - 48,759 cells, 6,441
      - :doc:`second_route`
+   * - ECO on the second pass (signoff runs 3 and 4, recorded)
+     - GDS, whole signoff
+     - +1.1
+     - 0
+     - +4.9 ps (FF)
+     - none
+     - 0
+     - 48,798 cells, 6,444
+     - :doc:`eco`
