@@ -105,3 +105,9 @@ max = 7
 [[goal]]
 figure = "bench_chain_latency_cycles"
 max = 3
+
+# OUTLINE, FIXED AT RTL FREEZE: 149.04 x 268.38 um, 1:1.8, starting utilization 54%
+
+[[goal]]
+figure = "die_area_um2"
+max = 40000.0
