@@ -441,12 +441,22 @@ plan.
 Floorplan
 ---------
 
-The core outline is the synthesized cell area plus the macro area, over 0.54,
-at width:height 1:1.8. With our estimate of 5,000 um2 of cells and 15,601 um2
-of macros this is 38,150 um2, or about 145 x 262 um. Outside the macros the
-cells then fill about 22% of the area, which leaves room for hold buffers and
-the delay cells of the skew schedule. The outline is recomputed from the first
-synthesis.
+The outline was derived once, from the netlist frozen with the RTL, and is a
+fixed figure of the floorplan from then on (set in the floorplan script only):
+
+* area to hold: 5,037.2 um2 of synthesized cells plus 15,600.9 um2 of macros
+  (LEF outlines) = 20,638.1 um2;
+* core at 54% starting utilization: 20,638.1 / 0.54 = 38,219 um2;
+* with a core margin m = 2.16 um and a die of width w and height 1.8 w,
+  (w - 2m)(1.8 w - 2m) = 38,219 um2 gives w = 149.0 um;
+* rounded to whole sites (0.432 um, also the M5 pitch) and rows (0.27 um):
+  core 335 sites x 978 rows = 144.72 x 264.06 um = 38,215 um2, die
+  149.04 x 268.38 um = 39,999 um2, height/width 1.801.
+
+Outside the macros the cells then fill about 22% of the area, which leaves
+room for hold buffers and the delay cells of the skew schedule. The limits
+hold the die at 40,000 um2 at most; the floorplan check measures starting
+utilization (54% +/- 0.5) and the 1:1.8 ratio against this outline on each run.
 
 .. list-table::
    :header-rows: 1

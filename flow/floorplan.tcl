@@ -26,20 +26,15 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is 1.8 times as tall as it is wide, and the core inside it holds the synthesized cells
-# and the macros at 54%. With a margin m, (w - 2m)(1.8w - 2m) = core area gives the die width w.
-# The core width is then kept to a multiple of 0.432 um (site and M5 pitch) and its height to
-# whole rows. The margin of 2.16 um, a multiple of the row height and the M4 pitch, keeps
-# macros that are flush with the south edge on the M4 tracks.
-set target_utilization 0.54
-set aspect 1.8
+# The outline is fixed at RTL freeze and set here only: a core of 335 sites (0.432 um, also the
+# M5 pitch) by 978 rows (0.27 um), 144.72 x 264.06 um, inside a margin of 2.16 um (a multiple
+# of the row height and of the M4 pitch, which keeps macros flush with the south edge on the M4
+# tracks). The die is 149.04 x 268.38 um = 39,999 um2, 1:1.80. The specification, section
+# Floorplan, derives it from the frozen netlist at 54% starting utilization; the floorplan check
+# measures the utilization and the ratio against it on each run.
 set core_margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set b [expr {2 * $core_margin * (1 + $aspect)}]
-set c [expr {4 * $core_margin * $core_margin - $core_area}]
-set die_width [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_width [expr {round(($die_width - 2 * $core_margin) / 0.432) * 0.432}]
-set core_height [expr {round($core_area / $core_width / 0.27) * 0.27}]
+set core_width [expr {335 * 0.432}]
+set core_height [expr {978 * 0.27}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_lx $core_margin
