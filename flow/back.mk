@@ -65,3 +65,18 @@ signoff-own: final
 	$(OPENROAD) -log $(BUILD_DIR)/signoff_own/check_cells.log scripts/check_cells.tcl || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	exit $$status
+
+# FINAL TIMING
+# One session for each mode and corner, as sign-off times them, on the ECO database.
+.PHONY: final-timing
+final-timing: eco
+	@status=0; pids=""; rm -f $(BUILD_DIR)/eco_final/timing_*_*.txt; \
+	for mode in func shift; do for corner in ss tt ff; do \
+		BUILD_DIR=$(BUILD_DIR) FINAL_NAME=eco_final VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+			openroad -no_init -exit -threads 2 flow/timing_report.tcl \
+			> $(BUILD_DIR)/eco_final/timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(BUILD_DIR)/eco_final/timing_*_*.txt; \
+	[ $$(cat $(BUILD_DIR)/eco_final/timing_*_*.txt | wc -l) -eq 12 ] || status=1; \
+	exit $$status

@@ -11,6 +11,11 @@ foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/final/${design}_$corner.spef
 }
 set_propagated_clock [all_clocks]
+
+# The port budgets' reference register is taken from the arrivals when the SDC is read, so it is
+# read again with the routed parasitics in.
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -24,45 +29,17 @@ foreach inst [$block getInsts] {
 }
 
 # REGISTERS ON TRUNK NETS
-# The tree builder hangs a few registers straight on a trunk net, among the inputs of the next
-# buffers, and the far ones see the trunk's slow edge (132 ps at TT against 60). Each gets a leaf
-# buffer of its own beside it.
-set touched {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set buffers 0
-    set registers {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            incr buffers
-        } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            lappend registers $iterm
-        }
-    }
-    if {$buffers < 2} {
-        continue
-    }
-    foreach iterm $registers {
-        set name eco_leaf[llength $touched]
-        set buffer [insert_ahead [list $iterm] $name BUFx4_ASAP7_75t_R]
-        lassign [[$iterm getInst] getLocation] x y
-        $buffer setLocation $x $y
-        lappend touched $net [$buffer findITerm Y]
-        puts "leaf buffer $name for [[$iterm getInst] getName] on [$net getName]"
-    }
+# The tree stage gives each of them a leaf buffer, so none may be left here.
+set trunk [trunk_registers]
+if {[llength $trunk] > 0} {
+    error "registers on trunk clock nets after the tree stage: [lmap iterm $trunk {iterm_name $iterm}]"
 }
-
 # SETUP
 # The last setup misses are fixed by sizing and buffering only, with SLVT allowed as in repair.
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 15 -skip_pin_swap
+repair_timing -hold -hold_margin 12
 detailed_placement
 
 # WIRES OF CHANGED NETS

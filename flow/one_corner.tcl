@@ -22,7 +22,7 @@ proc unpacked_liberty {path} {
 # clock figures mix their clock-to-output times.
 source $platform_dir/liberty_suppressions.tcl
 define_corners $view_corner
-set tag [dict get {ss SS ff FF} $view_corner]
+set tag [dict get {ss SS tt TT ff FF} $view_corner]
 foreach vt {RVT LVT SLVT} {
     foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
                    SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
@@ -35,10 +35,11 @@ foreach macro $macro_masters {
 
 # LAYOUT AND PARASITICS
 read_db $final_dir/$design.odb
-read_spef $final_dir/${design}_$view_corner.spef
+# The platform has one set of extraction rules, so TT reads the SS parasitics.
+read_spef $final_dir/${design}_[dict get {ss ss tt ss ff ff} $view_corner].spef
 
 # CONSTRAINTS
-set ::SIGNOFF_ROLE [dict get {ss slow ff fast} $view_corner]
+set ::SIGNOFF_ROLE [dict get {ss slow tt typical ff fast} $view_corner]
 set ::clock_tree_built 1
 read_sdc constraints/$view_mode.sdc
 set_propagated_clock [all_clocks]

@@ -21,7 +21,11 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $out
 }
 
 # REPAIR ON GLOBAL ROUTES
+# at_mean_arrival picks its reference register from the clock arrivals when the SDC is read, so
+# the SDC is read again after each new set of parasitics. Read before them, the reference sat
+# 30 ps late and the flow's port paths read up to 30 ps apart from sign-off.
 estimate_parasitics -global_routing
+read_sdc constraints/func.sdc
 report_worst_slack -max
 report_worst_slack -min
 
@@ -34,6 +38,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_sdc constraints/func.sdc
 
 repair_timing -setup -repair_tns 100 -setup_margin 15
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
