@@ -245,6 +245,73 @@ proc insert_ahead {loads name master_name} {
     return $buffer
 }
 
+# Register clock pins on a net that also drives two or more tree buffers.
+proc trunk_registers {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set buffers 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match BUF* $master]} {
+                incr buffers
+            } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+                lappend registers $iterm
+            }
+        }
+        if {$buffers >= 2} {
+            lappend found {*}$registers
+        }
+    }
+    return $found
+}
+
+# Registers that the matching input ports reach through logic alone.
+proc input_port_registers {patterns} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[$bterm getIoType] eq "INPUT" && [string match $pattern [$bterm getName]]} {
+                lappend queue [$bterm getNet]
+                break
+            }
+        }
+    }
+    set seen {}
+    set found {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock]} {
+                continue
+            }
+            if {[$master isSequential]} {
+                dict set found [$inst getName] $inst
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
 # Takes a buffer out again, its loads back on its input net.
 proc remove_ahead {buffer} {
     set input_net [[$buffer findITerm A] getNet]
@@ -265,7 +332,8 @@ proc group_latency {pins corner} {
 }
 
 # Delay buffers ahead of each group's loads until the mean SS latency of its pins reaches the
-# target, then the size of each last buffer that lands closest. A group is a dict of pins,
+# target, then the size of each last buffer that lands closest. The flavour is the cell suffix
+# (R or SL); SLVT buffers scale with the SLVT tree between corners. A group is a dict of pins,
 # target, loads and prefix. All groups are measured together, since each parasitic estimate is
 # the slow step.
 proc group_latencies {groups} {
@@ -273,7 +341,7 @@ proc group_latencies {groups} {
     return [lmap group $groups {mean [lmap pin [dict get $group pins] {clock_arrival $pin ss}]}]
 }
 
-proc tune_delays {groups} {
+proc tune_delays {groups {flavour R}} {
     set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
     set buffers [lrepeat [llength $groups] {}]
     set loads [lmap group $groups {dict get $group loads}]
@@ -287,7 +355,7 @@ proc tune_delays {groups} {
             }
             lset before $index [expr {abs($latency - [dict get $group target])}]
             set name [dict get $group prefix]_delay[llength [lindex $buffers $index]]
-            set buffer [insert_ahead [lindex $loads $index] $name BUFx4_ASAP7_75t_R]
+            set buffer [insert_ahead [lindex $loads $index] $name BUFx4_ASAP7_75t_$flavour]
             lset buffers $index [concat [lindex $buffers $index] [list $buffer]]
             lset loads $index [list [$buffer findITerm A]]
             incr inserted
@@ -305,7 +373,7 @@ proc tune_delays {groups} {
     foreach size $sizes {
         foreach list $buffers {
             if {[llength $list] > 1 || ([llength $list] == 1 && $size ni {BUFx2 BUFx3})} {
-                [lindex $list end] swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+                [lindex $list end] swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
             }
         }
         foreach group $groups latency [group_latencies $groups] index [lsearch -all $groups *] list $buffers {
@@ -315,7 +383,7 @@ proc tune_delays {groups} {
             set error [expr {abs($latency - [dict get $group target])}]
             if {[llength $list] && $error < [lindex $best_error $index]} {
                 lset best_error $index $error
-                lset best_master $index ${size}_ASAP7_75t_R
+                lset best_master $index ${size}_ASAP7_75t_$flavour
             }
         }
     }

@@ -38,6 +38,20 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# REGISTERS ON TRUNK NETS
+# The builder hangs a few registers straight on a trunk net among the inputs of the next
+# buffers, where the far ones see the trunk's slow edge (132 ps at TT against 60 in one routed
+# pass). Each gets a leaf buffer of its own beside it.
+set trunk [trunk_registers]
+foreach iterm $trunk {
+    set name leaf_buffer[lsearch $trunk $iterm]
+    set buffer [insert_ahead [list $iterm] $name BUFx4_ASAP7_75t_R]
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    puts "leaf buffer $name for [iterm_name $iterm] on [[[$buffer findITerm A] getNet] getName]"
+}
+puts "registers on trunk nets: [llength $trunk]"
+
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -67,26 +81,65 @@ foreach iterm [[clock_port_net cfg_clk] getITerms] {
     }
 }
 tune_delays [list [dict create pins [unscheduled_sinks cfg_clk $scheduled_pins] target $core_mean \
-    loads $cfg_loads prefix cfg_pair]]
+    loads $cfg_loads prefix cfg_pair]] SL
 
-# EARLY STRAGGLERS
-# The builder hangs a few sinks straight on trunk nets, one or two stages ahead of the rest. Each
-# sink more than 35 ps ahead of the pair's mean gets its own delay buffer up to 20 ps ahead.
-set stragglers {}
-foreach clock {core_clk cfg_clk} {
-    foreach pin [unscheduled_sinks $clock $scheduled_pins] {
-        if {[clock_arrival $pin ss] < $core_mean - 35} {
-            lassign [split $pin /] inst_name pin_name
-            set iterm [[$block findInst $inst_name] findITerm $pin_name]
-            lappend stragglers [dict create pins [list $pin] target [expr {$core_mean - 20}] loads [list $iterm] \
-                prefix straggler[llength $stragglers]]
-        }
+# EARLY LEAVES
+# The builder balances gated and free branches coarsely, and its leaves spread from 35 ps ahead of
+# the mean to 35 ps behind it at SS, and to 40 ps at FF. Every leaf net whose unscheduled sinks
+# arrive on average more than 20 ps ahead of the pair's mean at SS or at FF gets SLVT delay
+# buffers, which scale with the tree between corners, up to the mean at SS. Delay buffers tuned
+# at SS alone (RVT, on cfg_clk) ran 34 ps early at FF in one routed pass.
+set pair_pins [concat [unscheduled_sinks core_clk $scheduled_pins] [unscheduled_sinks cfg_clk $scheduled_pins]]
+estimate_parasitics -placement
+set pair_mean_ss [mean [lmap pin $pair_pins {clock_arrival $pin ss}]]
+set pair_mean_ff [mean [lmap pin $pair_pins {clock_arrival $pin ff}]]
+set leaves {}
+foreach pin $pair_pins {
+    lassign [split $pin /] inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    dict set leaves [[$iterm getNet] getName] $pin $iterm
+}
+set early_leaves {}
+dict for {net_name pins} $leaves {
+    set ss_mean [mean [lmap pin [dict keys $pins] {clock_arrival $pin ss}]]
+    set ff_mean [mean [lmap pin [dict keys $pins] {clock_arrival $pin ff}]]
+    if {$ss_mean < $pair_mean_ss - 20 || $ff_mean < $pair_mean_ff - 20} {
+        lappend early_leaves [dict create pins [dict keys $pins] target $pair_mean_ss \
+            loads [dict values $pins] prefix early_leaf[llength $early_leaves]]
     }
 }
-puts "early stragglers: [llength $stragglers]"
-if {[llength $stragglers] > 0} {
-    tune_delays $stragglers
+puts [format "pair mean %.1f ps at SS, %.1f ps at FF; early leaf nets: %d of %d" \
+    $pair_mean_ss $pair_mean_ff [llength $early_leaves] [dict size $leaves]]
+if {[llength $early_leaves] > 0} {
+    tune_delays $early_leaves SL
 }
+
+# INPUT PORT REGISTERS
+# Port budgets count from the mean clock arrival, so a register that takes an input port early
+# loses its lead from the budget (57 ps on the gradient chain input in one routed pass). Early
+# input-port registers get delay buffers on their leaf net up to the mean, one group for each net.
+set early_ports {}
+foreach inst [input_port_registers {win_data* win_valid gtot_data* gtot_valid chain_in_data* chain_in_valid}] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [is_clock_gate $inst]} {
+        continue
+    }
+    set pin [iterm_name $iterm]
+    if {$pin in $scheduled_pins || [clock_arrival $pin ss] >= $pair_mean_ss - 10} {
+        continue
+    }
+    dict set early_ports [[$iterm getNet] getName] $pin $iterm
+}
+set port_groups {}
+dict for {net_name pins} $early_ports {
+    lappend port_groups [dict create pins [dict keys $pins] target $pair_mean_ss loads [dict values $pins] \
+        prefix port[llength $port_groups]]
+}
+puts "early input-port registers: [llength [concat {*}[lmap pins [dict values $early_ports] {dict keys $pins}]]] on [llength $port_groups] nets"
+if {[llength $port_groups] > 0} {
+    tune_delays $port_groups SL
+}
+
 repair_clock_nets
 detailed_placement
 
