@@ -138,7 +138,7 @@ foreach inst [$block getInsts] {
 # North: window and lane total over the north band, east of the coefficient SRAM.
 # South: scan in the south-west corner, then the DAC samples at the foot of the logic column.
 # West: chain in at the height of the north band, monitor, clocks and resets at mid-height, AXI.
-# East: chain out at the height of the north band, opposite chain in.
+# East: chain out opposite chain in, pin for pin.
 proc ports_matching {patterns} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -191,12 +191,18 @@ set south_split [expr {$core_lx + 0.3 * ($field_lx - $core_lx)}]
 place_edge {scan_* test_mode} south [expr {$core_lx + 1.0}] $south_split
 place_edge {dac_*} south $south_split [expr {$field_lx - $halo}]
 
-place_edge {chain_in_*} west $band_ly [expr {$sets_ly - $halo}]
+# chain_in_valid enables all 32 addend registers and the word index, which sit at the foot of the
+# band beside the gradient registers, so it takes the southern slot of the chain-in group.
+set chain_in_step [expr {($sets_ly - $halo - $band_ly) / 33}]
+place_edge {chain_in_valid} west $band_ly [expr {$band_ly + $chain_in_step}]
+place_edge {chain_in_data*} west [expr {$band_ly + $chain_in_step}] [expr {$sets_ly - $halo}]
 place_edge {mon_data* mon_valid} west [expr {$mid_y + 6.0}] [expr {$mid_y + 30.0}]
 place_edge {*_clk *_rst_n} west [expr {$mid_y - 3.0}] [expr {$mid_y + 3.0}]
 place_edge {s_axi_*} west [expr {$mid_y - 70.0}] [expr {$mid_y - 6.0}]
 
-place_edge {chain_out_*} east $band_ly [expr {$core_uy - 1.0}]
+# Slices abut in the lane, so each chain-out pin stands at the height of its chain-in pin.
+place_edge {chain_out_valid} east $band_ly [expr {$band_ly + $chain_in_step}]
+place_edge {chain_out_data*} east [expr {$band_ly + $chain_in_step}] [expr {$sets_ly - $halo}]
 
 # TAPS
 # Rows are cut back by the halo around each macro, so that no cell sits against a macro edge.

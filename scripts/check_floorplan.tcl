@@ -162,6 +162,34 @@ foreach bterm [$block getBTerms] {
 }
 record "port positions along their edge" [expr {[llength $stray] == 0}] "[llength $stray] [lrange $stray 0 2]"
 
+# CHAIN PINS FACE TO FACE
+# Slices abut in the lane, so each chain-out pin must stand at the height and on the layer of the
+# matching chain-in pin of the next slice.
+set unmatched {}
+set pairs 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match chain_in_* $name]} {
+        continue
+    }
+    set partner [$block findBTerm [string map {chain_in_ chain_out_} $name]]
+    if {$partner eq "NULL"} {
+        lappend unmatched "$name has no chain-out partner"
+        continue
+    }
+    set in_box [[lindex [$bterm getBPins] 0] getBBox]
+    set out_box [[lindex [$partner getBPins] 0] getBBox]
+    if {[$in_box yMin] != [$out_box yMin] || [$in_box yMax] != [$out_box yMax] ||
+        [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] ne
+        [[lindex [[lindex [$partner getBPins] 0] getBoxes] 0] getTechLayer]} {
+        lappend unmatched [format "%s at %.3f, %s at %.3f" $name [expr {[$in_box yMin] / double($dbu)}] \
+            [$partner getName] [expr {[$out_box yMin] / double($dbu)}]]
+    }
+    incr pairs
+}
+record "chain pins face to face across the slice" [expr {$pairs == 33 && [llength $unmatched] == 0}] \
+    "$pairs pairs, [llength $unmatched] apart [lrange $unmatched 0 1]"
+
 # MACROS
 set m4 [$tech findLayer M4]
 lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
