@@ -90,17 +90,19 @@ clean-flow:
 
 # CLOCK TREE, ROUTING AND VIEWS
 -include flow/back.mk
+-include flow/handoff.mk
+-include flow/skew.mk
 
 # LANDING CHECKS
 # Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_CONFIG = signoff/amxeq_slice.toml
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: ci ci-vectors ci-fourstate ci-function ci-early
+.PHONY: ci ci-vectors ci-fourstate ci-formal ci-function ci-early
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
-	for step in ci-vectors ci-fourstate ci-function ci-flow ci-early; do \
+	for step in ci-vectors ci-fourstate ci-formal ci-function ci-flow ci-early; do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
@@ -118,6 +120,13 @@ ci-fourstate:
 	scripts/fourstate.sh > $(CI_DIR)/fourstate.log 2>&1 || { tail -20 $(CI_DIR)/fourstate.log; exit 1; }
 	tail -1 $(CI_DIR)/fourstate.log
 
+# Mutant 21 of the coefficient store is equivalent while cfg_clk is core_clk/2 on aligned edges.
+ci-formal:
+	@mkdir -p $(BUILD_DIR)/formal $(CI_DIR)
+	sby -f --prefix $(BUILD_DIR)/formal/mutant21 formal/mutant21.sby > $(CI_DIR)/formal.log 2>&1 \
+		|| { tail -20 $(CI_DIR)/formal.log; exit 1; }
+	grep -E "DONE \(PASS" $(CI_DIR)/formal.log
+
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
@@ -125,8 +134,10 @@ ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/global_place.odb --out $(CI_DIR)/early
 
 # FULL SIGN-OFF
-# Sign-off reads the database after the ECO. The whole run judges the drop at SS; the FF drop needs a
-# run of its own. The own checks follow.
+# Sign-off reads the database after the ECO and records its figures in runs/signoff.csv. The whole
+# run judges the drop at SS; the FF drop needs a run of its own. The own checks, the skew report,
+# the hand-off views with their checks and the pictures follow. SIGNOFF_FLAGS=--release applies
+# the release bars.
 .PHONY: signoff power-sources
 SIGNED = $(BUILD_DIR)/eco_final
 
@@ -135,12 +146,30 @@ power-sources: eco
 		$(OPENROAD) scripts/power_sources.tcl > $(SIGNED)/power_sources.log 2>&1
 	diff -q $(SIGNED)/power_sources.toml signoff/power_sources.toml
 
-signoff: eco power-sources
+signoff: eco power-sources final-timing
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) --out $(BUILD_DIR)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) --record $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full \
+		|| status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) -D power_corner=FF --only power,ir \
 		--out $(BUILD_DIR)/signoff/ir_ff || status=1; \
 	FINAL_DIR=$(SIGNED) $(OPENROAD) scripts/check_clocks.tcl || status=1; \
 	FINAL_DB=$(SIGNED)/amxeq_slice.odb $(OPENROAD) scripts/check_cells.tcl || status=1; \
 	scripts/scan_shift.sh $(SIGNED)/amxeq_slice.v || status=1; \
+	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	scripts/fourstate.sh > $(BUILD_DIR)/signoff/fourstate.log 2>&1 || status=1; \
+	tail -1 $(BUILD_DIR)/signoff/fourstate.log; \
+	$(MAKE) --no-print-directory skew-report || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
+	$(MAKE) --no-print-directory pictures || status=1; \
+	FINAL_DB=$(SIGNED)/amxeq_slice.odb $(OPENROAD) scripts/port_registers.tcl \
+		> $(SIGNED)/port_registers.txt 2>&1 || status=1; \
+	sed -n '/^group/,$$p' $(SIGNED)/port_registers.txt; \
 	exit $$status
+
+# The routed layout and the floorplan drawing, for the run records.
+.PHONY: pictures
+pictures:
+	$(OPENROAD) scripts/layout_picture.tcl > $(SIGNED)/layout_picture.log 2>&1
+	FINAL_DB=$(SIGNED)/amxeq_slice.odb SVG_OUT=$(SIGNED)/floorplan.svg \
+		$(OPENROAD) scripts/floorplan_svg.tcl > $(SIGNED)/floorplan_svg.log 2>&1
+	convert -font DejaVu-Sans $(SIGNED)/floorplan.svg $(SIGNED)/floorplan.png
