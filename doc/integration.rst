@@ -9,10 +9,17 @@ These notes give what the lane must do for that, and what the slice assumes
 at its edges. Ports and registers are specified in the interface
 specification.
 
+Figures marked *run 4* come from ``signoff run 4 on the ECO database of the
+second routed pass``. Figures marked *views* come from the hand-off views of
+that same database (``build/r2/eco_final``), checked by
+``scripts/check_views.tcl`` and composed by ``scripts/lane_compose.tcl``.
+Both sets will be replaced by the figures of the final clean build.
+
 Lane-wide rules
 ---------------
 
 * Reset the core domains of all 32 slices together.
+* Hold each reset port low for at least 40 ns with all three clocks running.
 * Hold ``win_valid`` low from the assertion of ``core_rst_n`` until at least
   4 ``core_clk`` cycles after its release. Two slices' reset synchronizers
   can release one cycle apart, and this keeps their window counters equal.
@@ -49,70 +56,51 @@ each other at the slice's clock pins. ``mon_clk`` comes from the monitor
 receiver and is asynchronous to both. All three clocks must run during
 reset.
 
-The port budgets below count from the mean arrival of the clock at the
-slice's port registers. The Liberty abstract gives the slice's insertion
-delay, which the lane tree must balance against the registers of the DSP
-stage, the serializer and the neighbouring slices.
-
-Scan
-----
-
-The slice has 8 scan chains from ``scan_in[c]`` to ``scan_out[c]``. Chains 0
-to 5 are on ``core_clk``, chain 6 on ``cfg_clk`` and chain 7 on ``mon_clk``.
-In shift, ``scan_en`` and ``test_mode`` are 1 and all three clocks run at
-100 MHz. The scan flops have only an inverted output, so each stage inverts
-and the pattern generator must allow for it.
-
-Hand-off views
---------------
-
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - the routed block
-   * - LEF
-     - abstract with pins, blockages and the M9 supply pins
-   * - Liberty
-     - one per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   * - netlist
-     - final Verilog netlist
-   * - SPEF
-     - parasitics of the routed block, per corner
-   * - SDC
-     - one per mode, ``func`` and ``shift``
-   * - skew schedule
-     - each planned offset with its path, reason, planned and as-routed
-       values, and the hold-buffer area against its limit
+   * - Clock
+     - Period
+     - Relation
+     - Mean register arrival SS / FF (views)
+   * - ``core_clk``
+     - 914.286 ps
+     - main clock
+     - 228.6 / 165.1 ps
+   * - ``cfg_clk``
+     - 1828.571 ps
+     - ``core_clk``/2, rising edges aligned
+     - 242.9 / 143.9 ps
+   * - ``mon_clk``
+     - 6.4 ns
+     - asynchronous
+     - 64.7 / 45.6 ps
 
-The Makefile builds all of them from a clean checkout. The SRAMs have a
-typical timing view only, which the SDC derates for SS and FF, so timing
-figures that rest on an SRAM path are estimates. That includes the
-Liberty arcs and the skew schedule rows of the SRAM clock pins.
+The mean arrival is taken from the slice's clock pin with no driving cell,
+as the Liberty view is, and is written beside it in
+``amxeq_slice_ss_arrival.csv`` and ``amxeq_slice_ff_arrival.csv``. Sign-off
+reads 261.7 and 176.8 ps for ``core_clk``, because its SDC puts a BUFx4 on
+the clock port. The lane tree must bring the registers of the DSP stage, the
+serializer and the neighbouring slices to the slices' mean arrival, not to
+their clock pins.
 
-Power
------
+Neither this note nor the interface specification gave a skew between
+neighbouring slices. We propose that the lane tree deliver ``core_clk`` to
+two abutted slices within 30 ps of each other at both corners. The lane
+composition below uses this figure, and it is open for the lane owner to
+confirm.
 
-Macro power is assumed, not measured: 6 mW per ``fakeram_256x128``, 2.5 mW
-per ``fakeram7_256x32`` and 3 mW for the ``fakeram7_64x256``, 71 mW in total at
-all corners. The logic adds its power at the activity of the workload run.
-At SS this is at least 113 mA per rail.
-
-The slice's static drop is held to 3% of the supply per rail, measured from
-its M9 supply pins, at SS and at FF. ``power.sources`` model the lane grid's
-vias onto those pins, so the lane grid must place a via onto each M9 pin
-strap at the pitch that the power grid script uses, or closer. The drop in
-the lane grid itself adds to ours and needs its own share of the chip's
-budget.
-
-Port budgets
-------------
+Port timing
+-----------
 
 Each input is driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with
-5 fF in both modes. The budget is the delay outside the slice. The slice's
-share is the period less the budget and the 3% setup uncertainty.
+5 fF in both modes. The budget is the delay outside the slice, counted from
+the mean clock arrival at the slice's registers. An input may arrive up to
+the budget after that mean edge and must not change before it (minimum
+budget 0). An output must be valid the budget ahead of the next mean edge
+and must not change before the mean edge (minimum budget 0). The slice's share is the period
+less the budget and the 3% setup uncertainty (27.4 ps for ``core_clk``).
+Hold uncertainty is 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +151,222 @@ share is the period less the budget and the 3% setup uncertainty.
      - 3 ns (30% of 10 ns)
      - 6.7 ns
 
-Two slices meet at the chain, so the 320 ps that one slice assumes outside
-its ``chain_out`` must cover the input path of its eastern neighbour, and the
-reverse. The slice's SDC only holds each side to its own 567 ps. Both ends are
-port registers, so the real paths are far shorter, but the lane should time
-the chain across an abutted pair from the Liberty views.
+The SDC refers every budget to the register nearest the mean arrival, so the
+reference follows the built tree at each corner. Sign-off holds every
+register on a port path within 5% of the period of the mean. The largest
+distance is 31.9 ps at SS and 39.1 ps at FF for ``core_clk``, against
+45.7 ps, and under 8 ps for ``cfg_clk`` and ``mon_clk`` (run 4).
+
+The skew schedule moves no port register. Its SRAM group is not counted in
+the mean, because macros are left out of it, and its four late accumulator
+groups are counted with all other registers. The schedule therefore reaches
+the ports only through the mean, which the views and the arrival tables
+already contain.
+
+Lane composition
+----------------
+
+``scripts/lane_compose.tcl`` puts two instances of the slice's own Liberty
+cell in a generated netlist, slice n on the west and slice n+1 on the east,
+with ``chain_out`` of the west slice wired to ``chain_in`` of the east one.
+One ideal ``core_clk`` reaches both clock pins, and the east pin is moved by
+the 30 ps neighbour skew, earlier for setup and later for hold. The chain
+wire has no resistance or capacitance, so the output arc sees only the
+neighbour's pin capacitance. The lane adds no derate of its own, because the
+arcs already hold the slice's. The north and south ports of the west slice
+get exactly the outside share, counted from the mean arrival in the
+arrival table. Setup is timed with the SS view and hold with the FF view,
+each in a session of its own.
+
+.. list-table:: Lane composition on the views (``build/r2/eco_final``)
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Slack
+   * - chain, west to east, 30 ps skew
+     - setup SS
+     - +166.9 ps
+   * - chain, west to east, 30 ps skew
+     - hold FF
+     - +66.4 ps
+   * - north ``win_*`` at 410 ps
+     - setup SS
+     - +60.0 ps
+   * - north ``gtot_*`` at 500 ps
+     - setup SS
+     - +44.0 ps
+   * - south ``dac_*`` at 365 ps
+     - setup SS
+     - +181.2 ps
+   * - north ``win_*`` at 0 ps
+     - hold FF
+     - +42.6 ps
+   * - north ``gtot_*`` at 0 ps
+     - hold FF
+     - +50.6 ps
+   * - south ``dac_*`` at 0 ps
+     - hold FF
+     - +72.2 ps
+
+The two chain budgets fit the period with room. Together with the 30 ps
+skew and 27.4 ps of uncertainty, 320 + 320 ps leave 216.9 ps of the
+914.3 ps. The slices do
+not split the chain as the budgets do, though. The west slice's
+``chain_out`` is valid 220.0 ps after its mean arrival, 100 ps inside the
+east slice's 320 ps input budget. The east slice's ``chain_in`` needs its
+data 535.1 ps before its next mean edge, 215 ps more than the west slice's
+output budget leaves to it. The chain input is the slice's worst setup path
+(1.1 ps at SS in run 4). Each slice's SDC holds each side only to its own
+567 ps, so the pair closes on the short output side, and the lane must keep
+timing the chain from the views after every change to either end.
+
+The chain pins do not line up across the abutment. ``chain_in`` sits on M4
+at the west edge from y = 172.8 to 217.7 um at a 1.4 um pitch, and
+``chain_out`` on M4 at the east edge from y = 173.5 to 263.8 um at a 2.8 um
+pitch, so bit ``i`` is 0.7 to 46.1 um apart between neighbours. With every
+layer obstructed over the slice, abutted slices leave no room for the jog.
+Either the pins are placed again to mirror each other, or the lane keeps a
+routing channel between slices and adds its wire to the chain timing above.
+
+Hold margin for flat timing
+---------------------------
+
+The slice's own hold slack is +4.9 ps at FF (run 4). Flat timing of a top
+in ``sta`` has read hold inside a block 4 to 6 ps worse than the block alone,
+so that margin can be used up at the lane. A lane that times flat must
+check hold at FF on the slice's internal paths, not only at its ports.
+
+Pins and layers
+---------------
+
+The slice is 149.04 by 268.38 um. Signal pins are 0.5 um deep at the die
+edge, on M4 at the west and east edges and on M5 at the north and south
+edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - north
+     - M5
+     - ``win_data``, ``win_valid`` (129), ``gtot_data``, ``gtot_valid`` (33)
+   * - south
+     - M5
+     - ``dac_data``, ``dac_valid`` (33), ``scan_in``, ``scan_out``,
+       ``scan_en``, ``test_mode`` (18)
+   * - west
+     - M4
+     - ``chain_in`` (33), ``s_axi_*`` (106), ``mon_*`` (27), three clocks,
+       three resets
+   * - east
+     - M4
+     - ``chain_out`` (33)
+
+The LEF obstructs M1 to M9 over the whole die, so the lane routes nothing
+across a slice. The supply pins are straps on M9 over the full core height
+(y = 2.151 to 266.229 um), 1.6 um wide: 13 for ``VDD`` from x = 6.56 um and
+14 for ``VSS`` from x = 3.36 um, each net at a 10.8 um pitch.
+
+Power
+-----
+
+Macro power is assumed, not measured: 6 mW per ``fakeram_256x128``, 2.5 mW
+per ``fakeram7_256x32`` and 3 mW for the ``fakeram7_64x256``, 71 mW in total at
+all corners. The logic adds its power at the activity of the workload run.
+At SS this is at least 113 mA per rail.
+
+The slice's static drop is held to 3% of the supply per rail, measured from
+its M9 supply pins. The sign-off sources stand on every M9 strap at a
+43.2 um pitch along it (``VDD`` at y = 10.8 + 43.2k um, ``VSS`` at
+y = 32.4 + 43.2k um), so the lane grid must place a via onto each strap at
+that pitch or closer. The drop in the lane grid itself adds to ours and
+needs its own share of the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Slice's own drop
+     - Limit
+     - Left for the lane grid
+     - Source
+   * - SS
+     - 1.94%
+     - 3%
+     - 1.06%
+     - run 4, estimate
+   * - FF
+     - 1.71%
+     - 3%
+     - 1.29%
+     - run 4 (FF run), estimate
+
+Both drops rest on the assumed macro power, so they are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the database and its views (``make eco``), copies
+them into ``build/handoff`` and runs ``scripts/check_views.tcl`` and
+``scripts/lane_compose.tcl``. It fails if either check fails.
+``make handoff-views`` does the same for a build that is already there.
+Nothing in the folder is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block
+   * - LEF
+     - abstract with pins, obstructions on M1 to M9 and the M9 supply pins
+   * - Liberty
+     - one per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - arrival table
+     - mean register arrival of each clock, one per corner
+   * - netlist
+     - final Verilog netlist
+   * - SPEF
+     - parasitics of the routed block, per corner
+   * - SDC
+     - one per mode, ``func`` and ``shift``
+   * - skew schedule
+     - each planned offset with its path, reason, planned and as-routed
+       values, and the hold-buffer area against its limit
+
+Each Liberty view is written in a session with one corner loaded and no
+driving cell, so its arcs count from the clock pin. ``write_timing_model``
+leaves the SDC's derates out of its setup and hold arcs, which then read up
+to 31 ps short of flat timing at SS, so every port arc is measured again
+with the derates and written over the model's value. The SS view carries the
+latest clock-to-output, for setup, and the FF view the earliest, for hold.
+The cell is not marked as a macro, because OpenSTA would otherwise take the
+clock tree path arcs off both ends of every path through it. On the
+unmodified model the lane composition read the chain 137 ps better for
+setup and 139 ps better for hold than it is, and failed the north inputs by
+up to 100 ps that they do not miss. The reset ports keep the model's arcs, since
+they are asynchronous and bounded by ``set_max_delay``.
+
+``scripts/check_views.tcl`` compares the LEF's pins (name, layer, rectangle,
+direction, use) with the database's, checks that every layer in use and M1
+to M7 are obstructed over the core, and compares the worst setup and hold
+requirement of each input group and the clock-to-output of each output group
+with flat timing of the block at that corner (within 1% or 0.5 ps). It
+compares every port's arcs, so a single wrong arc fails it.
+
+The SRAMs have a typical timing view only, which the SDC derates for SS and
+FF, so timing figures that rest on an SRAM path are estimates. That includes
+the Liberty arcs and the skew schedule rows of the SRAM clock pins.
+
+Scan
+----
+
+The slice has 8 scan chains from ``scan_in[c]`` to ``scan_out[c]``. Chains 0
+to 5 are on ``core_clk``, chain 6 on ``cfg_clk`` and chain 7 on ``mon_clk``.
+In shift, ``scan_en`` and ``test_mode`` are 1 and all three clocks run at
+100 MHz. The scan flops have only an inverted output, so each stage inverts
+and the pattern generator must allow for it.
