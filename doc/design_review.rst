@@ -290,3 +290,94 @@ did not change, so no second plan review was needed.
      - minor
      - Synthesis gives each constant its own tie cell.
      - ``signoff`` electrical
+
+Found during closure
+--------------------
+
+These were found on the routed design and its hand-off views. None of them
+changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 28
+     - ``chain_in_valid -> u_chain.addend`` kept 1.1 ps at SS although the
+       port budget leaves about 560 ps inside the slice. The addend
+       registers were clocked 57 ps ahead of the reference register of the
+       port budgets, and ``chain_in_valid`` entered at the north end of its
+       group, 67 um from the word index that it also feeds.
+     - serious
+     - The tree stage brings early input-port registers up to the mean
+       arrival with SLVT delay buffers, and ``chain_in_valid`` takes the
+       southern slot of the chain-in pins, next to the index.
+     - ``signoff`` setup, ``func`` at SS; port-register table
+       (``scripts/port_registers.tcl``)
+   * - 29
+     - The flow read the chain input path 12 ps better than ``signoff`` on
+       the same database (30 ps apart in the ECO session). The SDC had been
+       read before any parasitics, so the port budgets' reference register
+       was picked on arrivals without wires.
+     - serious
+     - The routing and ECO stages read the SDC again after each new set of
+       parasitics. The flow's final timing runs one session for each mode
+       and corner.
+     - ``make final-timing`` against ``signoff`` (runs record on flow
+       timing)
+   * - 30
+     - The tree builder hung a register straight on a trunk net, where it
+       saw a 132 ps clock edge at TT against the 60 ps limit. The ECO stage
+       had to mend it.
+     - serious
+     - The tree stage gives every such register a leaf buffer. The ECO
+       stage stops if it finds one.
+     - ``signoff`` clocks at TT; ECO log
+   * - 31
+     - Skew among unscheduled sinks was 75.7 ps at FF against 80. The
+       ``cfg_clk`` delay buffers were RVT and tuned at SS, and ran 34 ps
+       ahead of the SLVT tree at FF.
+     - minor
+     - Balancing buffers are SLVT, and every leaf net more than 20 ps early
+       at SS or at FF is brought up to the mean.
+     - ``scripts/check_clocks.tcl`` at SS and FF
+   * - 32
+     - The chain-out pins stood up to 46 um away from the matching chain-in
+       pins of the next slice, and every layer is obstructed over the slice,
+       so abutted slices could not be joined.
+     - serious
+     - Each chain-out pin stands at the height and on the layer of its
+       chain-in pin.
+     - ``scripts/check_floorplan.tcl`` (chain pins face to face)
+   * - 33
+     - The Liberty views left the SDC's derates out of the port arcs (up to
+       31 ps short of flat timing at SS), the FF view carried the latest
+       clock-to-output (36.6 ps optimistic for hold at the lane), and the
+       cell was marked as a macro, so OpenSTA took the clock-tree arcs off
+       twice (up to 150 ps).
+     - serious
+     - ``flow/views.tcl`` measures every port arc again with the derates,
+       writes the earliest clock-to-output into the FF view, and does not
+       mark the cell as a macro.
+     - ``scripts/check_views.tcl``, ``scripts/lane_compose.tcl``
+   * - 34
+     - Mutant 21 (``coef_store.v:145``, the set address loaded in every
+       cycle) survived every testbench run.
+     - minor
+     - It is equivalent while ``cfg_clk`` is ``core_clk``/2 on aligned
+       edges and every reset lasts at least 4 core cycles, which the 40 ns
+       minimum of the interface specification covers.
+     - ``formal/mutant21.sby``, proof by k-induction in CI
+   * - 35
+     - A core reset one core cycle long that falls between two ``cfg_clk``
+       edges is seen by the command path but not by the register file,
+       which then repeats the last request and corrupts a set write. Found
+       while writing the proof above.
+     - minor
+     - None needed: the interface specification requires resets of at
+       least 40 ns (about 44 core cycles).
+     - ``formal/mutant21.sby`` with one-step resets fails (negative control)

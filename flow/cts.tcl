@@ -152,7 +152,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 unset_dont_use *_ASAP7_75t_SL
+# Setup is repaired in the functional mode, where scan_en is 0, as sign-off times it. Left free,
+# the scan enable's 3,800 SE pins took the repair's effort (2,296 false endpoints at the routing
+# stage of one pass). Hold is repaired with it free, so that the shift paths are covered.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 5
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 check_placement

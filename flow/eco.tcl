@@ -34,11 +34,16 @@ set trunk [trunk_registers]
 if {[llength $trunk] > 0} {
     error "registers on trunk clock nets after the tree stage: [lmap iterm $trunk {iterm_name $iterm}]"
 }
-# SETUP
-# The last setup misses are fixed by sizing and buffering only, with SLVT allowed as in repair.
+
+# SETUP AND HOLD
+# The last setup misses are fixed by sizing and threshold swaps only, SLVT allowed as in repair,
+# in the functional mode (scan_en 0). Rebuffering on the routed design stopped on a net whose
+# global route had lost a pin (RSZ-0074). Hold buffers go in with scan_en free.
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 15 -skip_pin_swap
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12
 detailed_placement
 

@@ -40,7 +40,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 read_sdc constraints/func.sdc
 
+# Setup in the functional mode (scan_en 0), hold with scan_en free, as in the tree stage.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 15
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
