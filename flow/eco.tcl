@@ -5,6 +5,7 @@ source flow/clock_query.tcl
 set block [ord::get_db_block]
 set out_dir $build_dir/eco
 file mkdir $out_dir
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # PARASITICS OF THE ROUTED DESIGN
 foreach corner {ss ff} {
@@ -19,15 +20,6 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-remove_fillers
-global_route -start_incremental
-
-# Cells as routed, to find the nets whose pins move
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
 # REGISTERS ON TRUNK NETS
 # The tree stage gives each of them a leaf buffer, so none may be left here.
 set trunk [trunk_registers]
@@ -35,10 +27,150 @@ if {[llength $trunk] > 0} {
     error "registers on trunk clock nets after the tree stage: [lmap iterm $trunk {iterm_name $iterm}]"
 }
 
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Every net on a new, moved or resized cell loses its detailed wires and is routed again.
+proc route_changed {before} {
+    global out_dir
+    set changed_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $changed_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "nets routed again: [dict size $changed_nets]"
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        error "detailed route left unrouted nets"
+    }
+}
+
+# PORT CAPTURE CLOCKS
+# The tree's leaves move by up to 40 ps between the placement estimate and the routed wires, and
+# an input-port register that ends up early loses that time from its budget, which counts from
+# the mean arrival. Where such a register keeps less than 15 ps at its input and its own outputs
+# have time to give, its leaf gets SLVT delay buffers (about 18 ps each at SS) ahead of the port
+# registers on it. The changed clock nets are routed and extracted again before the repairs below.
+set_case_analysis 0 [get_ports scan_en]
+set port_leaves {}
+# A clock gate's enable counts like a register's input, and its room is that of the registers
+# behind it.
+proc output_slack {inst} {
+    set slack ""
+    foreach output {QN Q} {
+        if {[$inst findITerm $output] ne "NULL"} {
+            set slack [get_property [get_pins [$inst getName]/$output] slack_max]
+            break
+        }
+    }
+    return [expr {$slack eq "" ? 1000 : $slack}]
+}
+foreach inst [input_port_registers {win_data* win_valid gtot_data* gtot_valid chain_in_data* chain_in_valid}] {
+    set clock_pin [$inst findITerm CLK]
+    set name [$inst getName]
+    set data_pin [expr {[is_clock_gate $inst] ? "ENA" : "D"}]
+    set data_slack [get_property [get_pins $name/$data_pin] slack_max]
+    if {$data_slack eq "" || $data_slack >= 15} {
+        continue
+    }
+    if {[is_clock_gate $inst]} {
+        set output_slack 1000
+        foreach sink [tree_sinks [[$inst findITerm GCLK] getNet]] {
+            set output_slack [expr {min($output_slack, [output_slack [$sink getInst]])}]
+        }
+    } else {
+        set output_slack [output_slack $inst]
+    }
+    set net_name [[$clock_pin getNet] getName]
+    set need [expr {20 - $data_slack}]
+    set room [expr {$output_slack - 15}]
+    if {[dict exists $port_leaves $net_name]} {
+        lassign [dict get $port_leaves $net_name] loads old_need old_room
+        dict set port_leaves $net_name [list [concat $loads [list $clock_pin]] \
+            [expr {max($need, $old_need)}] [expr {min($room, $old_room)}]]
+    } else {
+        dict set port_leaves $net_name [list [list $clock_pin] $need $room]
+    }
+}
+unset_case_analysis [get_ports scan_en]
+
+set delayed 0
+set before [cell_states]
+remove_fillers
+global_route -start_incremental
+dict for {net_name group} $port_leaves {
+    lassign $group loads need room
+    set delay [expr {min($need, $room)}]
+    if {$delay < 8} {
+        puts [format "port leaf %s: %d registers, need %.1f ps, room %.1f ps, left alone" \
+            $net_name [llength $loads] $need $room]
+        continue
+    }
+    set count [expr {min(3, int(ceil($delay / 18.0)))}]
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set targets $loads
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_ahead $targets port_delay${delayed}_$index BUFx4_ASAP7_75t_SL]
+        $buffer setLocation $x $y
+        set targets [list [$buffer findITerm A]]
+    }
+    puts [format "port leaf %s: %d registers, need %.1f ps, room %.1f ps, %d delay buffers" \
+        $net_name [llength $loads] $need $room $count]
+    incr delayed
+}
+puts "port leaves delayed: $delayed of [dict size $port_leaves]"
+if {$delayed > 0} {
+    detailed_placement
+    route_changed $before
+
+    # extracted again, so that the repairs below see the new clock arrivals
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/port_clocks.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $out_dir/port_clocks.spef
+    }
+    read_sdc constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    report_worst_slack -max
+    report_worst_slack -min
+    global_route -start_incremental
+} 
+
 # SETUP AND HOLD
 # The last setup misses are fixed by sizing and threshold swaps only, SLVT allowed as in repair,
 # in the functional mode (scan_en 0). Rebuffering on the routed design stopped on a net whose
 # global route had lost a pin (RSZ-0074). Hold buffers go in with scan_en free.
+set before [cell_states]
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 set_case_analysis 0 [get_ports scan_en]
@@ -46,37 +178,9 @@ repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12
 detailed_placement
+route_changed $before
 
-# WIRES OF CHANGED NETS
-# Every net on a new, moved or resized cell loses its detailed wires and is routed again.
-set changed_nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed_nets [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $changed_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "nets routed again: [dict size $changed_nets]"
-global_route -end_incremental
-
-# ROUTE AND FILL
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-if {![design_is_routed]} {
-    error "detailed route left unrouted nets"
-}
+# FILL
 set fill_masters {}
 foreach vt {R L SL} {
     foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -184,8 +184,16 @@ set mid_y [expr {($core_ly + $core_uy) / 2}]
 
 set north_lx [expr {$sets_ux + 2 * $halo}]
 set north_split [expr {$north_lx + 0.2 * ($core_ux - $north_lx)}]
-place_edge {gtot_*} north $north_lx $north_split
-place_edge {win_*} north $north_split [expr {$core_ux - 1.0}]
+# The valid inputs drive the window counter, the set-load logic and the lane-total update, which
+# sit at the west end of the north band beside the coefficient SRAM, so each takes the western
+# slot of its group. At the east end, win_valid stood 125 um from them and its path to the
+# active-set clock gate missed setup by 38 ps after the tree.
+set total_step [expr {($north_split - $north_lx) / 33}]
+place_edge {gtot_valid} north $north_lx [expr {$north_lx + $total_step}]
+place_edge {gtot_data*} north [expr {$north_lx + $total_step}] $north_split
+set window_step [expr {($core_ux - 1.0 - $north_split) / 129}]
+place_edge {win_valid} north $north_split [expr {$north_split + $window_step}]
+place_edge {win_data*} north [expr {$north_split + $window_step}] [expr {$core_ux - 1.0}]
 
 set south_split [expr {$core_lx + 0.3 * ($field_lx - $core_lx)}]
 place_edge {scan_* test_mode} south [expr {$core_lx + 1.0}] $south_split
