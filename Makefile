@@ -137,9 +137,11 @@ ci-early: global_place
 # Sign-off reads the database after the ECO and records its figures in runs/signoff.csv. The whole
 # run judges the drop at SS; the FF drop needs a run of its own. The own checks, the skew report,
 # the hand-off views with their checks and the pictures follow. SIGNOFF_FLAGS=--release applies
-# the release bars.
+# the release bars against the recorded figures.
 .PHONY: signoff power-sources
 SIGNED = $(BUILD_DIR)/eco_final
+# A release run compares its figures with the record and may not write it.
+SIGNOFF_RECORD = $(if $(findstring --release,$(SIGNOFF_FLAGS)),,--record)
 
 power-sources: eco
 	FINAL_DB=$(SIGNED)/amxeq_slice.odb SOURCES_OUT=$(SIGNED)/power_sources.toml \
@@ -148,7 +150,7 @@ power-sources: eco
 
 signoff: eco power-sources final-timing
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) --record $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full \
 		|| status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) -D power_corner=FF --only power,ir \
 		--out $(BUILD_DIR)/signoff/ir_ff || status=1; \
