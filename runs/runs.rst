@@ -81,3 +81,12 @@ macros' typical-only views and is an estimate.
      - 0
      - 48,798 cells, 6,444
      - :doc:`eco`
+   * - clean build 4, ``make signoff`` from a clean checkout (recorded)
+     - GDS, whole signoff, release
+     - +18.2
+     - 0
+     - +10.0 ps (FF)
+     - none
+     - 0
+     - 47,392 cells, 6,335
+     - :doc:`closure`

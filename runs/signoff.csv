@@ -3,16 +3,16 @@ amxeq_slice,bench_chain_latency_cycles,2
 amxeq_slice,bench_lms_block_cycles,24586
 amxeq_slice,bench_samples_per_cycle,4
 amxeq_slice,bench_window_latency_cycles,6
-amxeq_slice,cell_area_um2,6444.01
+amxeq_slice,cell_area_um2,6334.75
 amxeq_slice,core_area_um2,38214.8
 amxeq_slice,die_area_um2,39999.4
 amxeq_slice,excepted_endpoints,154
 amxeq_slice,exceptions,22
-amxeq_slice,hold_slack_ns,0.004856
+amxeq_slice,hold_slack_ns,0.009964
 amxeq_slice,max_delays_ns,10.9143
 amxeq_slice,period_ns,0.914286
-amxeq_slice,power_mw,144.295
-amxeq_slice,setup_slack_ns,0.001082
-amxeq_slice,synth_cells,37882
+amxeq_slice,power_mw,143.893
+amxeq_slice,setup_slack_ns,0.018218
+amxeq_slice,synth_cells,37907
 amxeq_slice,timed_endpoints,22438
-amxeq_slice,wire_length_um,388438
+amxeq_slice,wire_length_um,382894

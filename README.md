@@ -1,37 +1,46 @@
 # amxeq_slice
 
-`amxeq_slice` is one slice of an AMUX-DAC recombination corrector in a coherent optical-transmitter DSP. It corrects four samples per cycle at 1.09375 GHz with a 2x2 MIMO FIR and trains its coefficients by block LMS, summing the gradients along a lane of 32 slices. It is built in ASAP7 at `TAPS` = 6 with 48,759 placed standard cells and 17 SRAM macros on a 149.04 x 268.38 um die.
+`amxeq_slice` is one slice of an AMUX-DAC recombination corrector in a coherent optical-transmitter DSP. It corrects four samples per cycle at 1.09375 GHz with a 2x2 MIMO FIR and trains its coefficients by block LMS, summing the gradients along a lane of 32 slices. It is built in ASAP7 at `TAPS` = 6 with 47,392 placed standard cells and 17 SRAM macros on a 149.04 x 268.38 um die, with a scheduled clock skew on its SRAM and accumulator paths, in two modes (`func`, scan `shift`) at SS, TT and FF.
 
-![Layout of amxeq_slice](runs/layout.png)
+![Floorplan of amxeq_slice: units, SRAM macros and pins](runs/floorplan.png)
+
+The routed layout is in `runs/layout.png`. Both pictures come from clean build 4 (below).
+
+## Status
+
+**Signed off.** One `make signoff` on a clean checkout (clean build 4) gave `SIGNOFF PASS` (27 checks passed) and every own check passed. Its stages were built from commit 7374e65; the run's last steps (final timing, the recorded sign-off run and the own checks) ran at commit d8b1e6c, which changed only the make targets around them, so every stage kept its recorded input hashes. Release 1.0 is described under Release.
 
 ## Targets and results
 
-Measured on the ECO database of the second routed pass (`runs/eco.rst`), whose whole `signoff run` (run 4) gave `SIGNOFF PASS`, with every own check passing on the same database. That database was built stage by stage with the committed scripts. A `make signoff` from a clean checkout has not been run yet, so the design is not yet signed off by the project's rule.
+All figures are from clean build 4 (`runs/closure.rst`). Figures that pass through an SRAM rest on the macros' typical-only timing views and are estimates, as are the power and IR drop figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, `func` at SS, TT, FF | at least 0 | +1.1, +120.7, +167.2 ps | signoff run 3 |
-| Setup slack, `shift` at SS | at least 0 | +5,760 ps | signoff run 3 |
-| Hold slack, `func` and `shift` at SS, TT, FF | at least 0 | +10.2, +12.4, +4.9 ps | signoff run 3 |
-| Clock-pin slew at TT | at most 60 ps | met on all 4,692 pins | signoff run 3 |
+| Setup slack, `func` at SS, TT, FF | at least 0 (+10 ps aimed at SS) | +18.2, +121.7, +169.4 ps, TNS 0 | signoff, clean build 4 |
+| Setup slack, `shift` at SS, TT, FF | at least 0 | +5,785, +6,051, +6,203 ps | signoff, clean build 4 |
+| Hold slack, `func` and `shift` at SS, TT, FF | at least 0 (+5 ps aimed) | +25.9, +17.6, +10.0 ps, TNS 0 | signoff, clean build 4 |
+| Clock-pin slew at TT | at most 60 ps | 37.3 ps | signoff, clean build 4 |
 | Window to DAC samples | at most 7 cycles | 6 | bench, workload |
 | Gradient chain, in to out | at most 3 cycles | 2 | bench, workload |
 | Throughput | 4 samples per cycle | 4.00 | bench, workload |
-| Skew among unscheduled sinks | at most 80 ps | 66.1 ps SS, 75.7 ps FF | `scripts/check_clocks.tcl`, ECO database |
-| Insertion delay of every sink | at most 350 ps | 323.2 ps SS, 235.3 ps FF | `scripts/check_clocks.tcl`, ECO database |
-| Scheduled offset per sink | at most 100 ps | 48.6 ps | `scripts/check_clocks.tcl`, ECO database |
-| As-routed offset against plan | within 15 ps | within 7.4 ps SS, 3.3 ps FF | `scripts/check_clocks.tcl`, ECO database |
-| Hold buffers | at most 10% of standard-cell area | 5.39% | `scripts/check_cells.tcl`, ECO database |
-| SLVT cells | at most 25% | 6.54% | `scripts/check_cells.tcl`, ECO database |
-| Starting utilization | 54% | 54.01% | `scripts/check_cells.tcl`, ECO database |
-| Signal layers | M1 to M7 | M7 top, `signoff` routing passes | signoff run 3 |
-| Static IR drop per rail | 3% (18.9 mV at SS, 23.1 mV at FF) | 1.94% at SS (12.2 mV), 1.71% at FF (13.2 mV), estimates | signoff runs 3 and 4 at FF |
-| DRC and LVS | no error class beyond a stock ASAP7 block | pass | signoff run 3 |
-| Scan shift through 8 chains | every chain | pass | `scripts/scan_shift.sh`, ECO database |
+| Skew among unscheduled sinks | at most 80 ps | 51.9 ps SS, 52.1 ps FF | `scripts/check_clocks.tcl` |
+| Insertion delay of every sink | at most 350 ps | 321.4 ps SS, 217.9 ps FF | `scripts/check_clocks.tcl` |
+| Scheduled offset per sink | at most 100 ps | 49.2 ps | `scripts/check_clocks.tcl` |
+| As-routed offset against plan | within 15 ps | within 5.0 ps SS, 3.9 ps FF | `scripts/check_clocks.tcl` |
+| Hold buffers | at most 10% of standard-cell area | 3.96% | `scripts/check_cells.tcl` |
+| SLVT cells | at most 25% | 5.25% | `scripts/check_cells.tcl` |
+| Starting utilization | 54% | 54.01% | `scripts/check_cells.tcl`, floorplan check |
+| Die area | at most 40,000 um2 | 39,999 um2 | signoff goals |
+| Signal layers | M1 to M7 | M7 top | signoff routing |
+| Static IR drop per rail | 3% | 1.91% at SS (12.0 mV), 1.59% at FF (12.3 mV) | signoff, SS in the whole run, FF in a run of its own |
+| DRC and LVS | no error class beyond a stock ASAP7 block | 0 violations, 0 router markers, LVS clean | signoff, clean build 4 |
+| Scan shift through 8 chains | every chain | 128 bits through each, 0 wrong | `scripts/scan_shift.sh` |
+| No unknown control output after reset | none | pass | `scripts/fourstate.sh` |
+| Hand-off views against the layout | LEF pins, Liberty arcs within 1% or 0.5 ps | 420 pins, every arc within 0.01 ps | `scripts/check_views.tcl` |
 
-Figures that rest on the SRAMs' typical-only timing views (every path through a macro, the SRAM offset, macro power and the IR drop) are estimates.
+The flow's own final timing (`make final-timing`, one session for each mode and corner) reads the same worst setup and hold as `signoff` to within 0.04 ps in all 12 cases (`runs/flow_timing.rst`).
 
-The skew schedule, with each offset's path, reason and planned and as-routed values, is in `doc/skew_schedule.rst`.
+The skew schedule, with each offset's path, reason, planned and as-routed values, is in `doc/skew_schedule.rst`; the hand-off to the lane, with the lane composition, is in `doc/integration.rst`.
 
 ## Build and test
 
@@ -39,40 +48,46 @@ The skew schedule, with each offset's path, reason and planned and as-routed val
 .ci/run
 ```
 
-is the test command, and what CI runs (`make ci`, about 15 minutes on 8 threads): the generated vectors against their generator, the four-state reset simulation, `signoff run signoff/amxeq_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan and scan check, then `signoff run --early` on the placed database. The last line counts the steps that passed and failed.
+is the test command, and what CI runs (`make ci`, about 10 minutes on 8 threads): the generated vectors against their generator, the four-state reset simulation, the SBY proof that mutant 21 is equivalent under the clock relation, `signoff run signoff/amxeq_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan and scan check, then `signoff run --early` on the placed database. The last line counts the steps that passed and failed.
 
 ```
 make signoff
 ```
 
-rebuilds the whole flow from a clean checkout to GDS and the hand-off views (netlist, SPEF, abstract LEF, Liberty at SS and FF, SDC by mode), then runs the whole `signoff run`, a second power and IR run at FF, and the own checks (`scripts/check_clocks.tcl`, `scripts/check_cells.tcl`, `scripts/scan_shift.sh`). It takes about two hours. Build output goes under `build/`.
+rebuilds the whole flow from a clean checkout to GDS, including the ECO on the routed database, and the hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at both corners, SDC by mode, collected in `build/handoff` with the skew schedule). It then runs the flow's final timing, the whole `signoff run` (recording its figures in `runs/signoff.csv`), a second power and IR run at FF, the own checks (`scripts/check_clocks.tcl`, `scripts/check_cells.tcl`, `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl`, `scripts/fourstate.sh`), the skew report, the view checks and the lane composition (`scripts/check_views.tcl`, `scripts/lane_compose.tcl`), and writes the pictures and the port-register table. Clean build 4 took about two hours on 8 threads. `make signoff SIGNOFF_FLAGS=--release` applies the release bars against the recorded figures. Build output goes under `build/`.
 
 ## Tools
 
-- `signoff` (required)
+- `signoff` (required; only its `SIGNOFF PASS` signs the design off)
 - Yosys with `read_slang`
 - OpenROAD and OpenSTA
+- SBY with Yices
 - Verilator
 - Icarus Verilog
-- KLayout
+- KLayout and ImageMagick `convert` (pictures only)
 
 The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
-## Status
+## Release
 
-RTL freeze: the RTL is frozen from commit c127de1 on. An RTL change from here needs a reason from a report, a review or a failing test.
+Release 1.0 is the release run of this commit, `make signoff SIGNOFF_FLAGS=--release`, on the stages of clean build 4.
+
+## Closed and open
+
+RTL freeze: the RTL is frozen from commit c127de1 on, and closure changed no RTL.
 
 Closed:
 
-- specification, interface specification, integration notes, the design review table and the skew schedule (`doc/`)
-- RTL at `TAPS` = 6 (chosen because even the largest accepted value places 48,798 cells, nearest the planned 50,000; `runs/synthesis_taps.rst`)
-- testbench: 12 runs, 100% lines and branches, 29 of 30 and 20 of 20 mutants caught
-- flow from synthesis to GDS, the ECO stage and the hand-off views under make, with the skew schedule applied after the tree
-- `signoff run` on the ECO database: `SIGNOFF PASS` (run 4), and the IR drop at FF within its limit
+- specification, interface specification, integration notes, the design review table (35 rows, the closure findings included) and the skew schedule (`doc/`)
+- RTL at `TAPS` = 6; testbench of 12 runs, 100% lines and branches, 29 of 30 and 20 of 20 mutants caught; the surviving mutant 21 (`coef_store.v:145`) is proved equivalent by `formal/mutant21.sby` (k-induction) while `cfg_clk` is `core_clk`/2 on aligned edges and resets last at least 4 core cycles
+- the closure findings (`runs/closure.rst`): chain and window inputs, flow timing against sign-off, registers on trunk nets, skew at FF, setup repair on false scan-enable paths, chain pins facing each other, hold margin
+- each own check seen to fail once on a bad input (`runs/own_checks.rst`)
 
 Open:
 
-- mutant 21 (`coef_store.v:145`) survives; the testbench cannot reach it while `cfg_clk` is `core_clk`/2 with aligned edges, which is an argument from the RTL, not a proof
-- the setup margin of the chain input path is 1.1 ps at SS, and the flow's own timing reads that path about 12 ps better than `signoff`
 - the locked `cells` of 100,000 is twice the planned 50,000, so `signoff` size allows three times the plan; the placed count is held near 50,000 by the choice of `TAPS`
-- the figures of the signed-off database come from runs of the flow scripts stage by stage (`runs/second_route.rst`, `runs/eco.rst`); a `make signoff` from a clean checkout has not been run yet, and its floorplan differs from that database by one pin position (`chain_in_data[0]`, 0.24 um higher)
+- the chain input of a slice needs 518 ps inside it at SS, more than the 320 ps that the upstream slice's output budget leaves; the lane pair closes with +170 ps only because the upstream clock-to-output is 189 ps (`doc/integration.rst`)
+- the 30 ps skew between neighbouring slices is our proposal and waits for the lane owner
+- hold at FF keeps +10.0 ps in the block, and flat timing in the lane reads 4 to 6 ps worse
+- the scan-shift simulation uses zero-delay models; shift-path skew is left to STA
+- the SS and FF SPEF are the same, since the platform has one set of extraction rules
