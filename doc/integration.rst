@@ -9,11 +9,11 @@ These notes give what the lane must do for that, and what the slice assumes
 at its edges. Ports and registers are specified in the interface
 specification.
 
-Figures marked *run 4* come from ``signoff run 4 on the ECO database of the
-second routed pass``. Figures marked *views* come from the hand-off views of
-that same database (``build/r2/eco_final``), checked by
+Every measured figure below comes from clean build 4 (make signoff on a
+clean checkout, commit d8b1e6c). Timing, power and drop come from its
+sign-off runs, and the arrivals and lane figures from the hand-off views of
+its ECO database (``build/eco_final``), checked by
 ``scripts/check_views.tcl`` and composed by ``scripts/lane_compose.tcl``.
-Both sets will be replaced by the figures of the final clean build.
 
 Lane-wide rules
 ---------------
@@ -62,24 +62,24 @@ reset.
    * - Clock
      - Period
      - Relation
-     - Mean register arrival SS / FF (views)
+     - Mean register arrival SS / FF
    * - ``core_clk``
      - 914.286 ps
      - main clock
-     - 228.6 / 165.1 ps
+     - 229.1 / 163.1 ps
    * - ``cfg_clk``
      - 1828.571 ps
      - ``core_clk``/2, rising edges aligned
-     - 242.9 / 143.9 ps
+     - 253.5 / 163.2 ps
    * - ``mon_clk``
      - 6.4 ns
      - asynchronous
-     - 64.7 / 45.6 ps
+     - 63.7 / 44.7 ps
 
 The mean arrival is taken from the slice's clock pin with no driving cell,
 as the Liberty view is, and is written beside it in
 ``amxeq_slice_ss_arrival.csv`` and ``amxeq_slice_ff_arrival.csv``. Sign-off
-reads 261.7 and 176.8 ps for ``core_clk``, because its SDC puts a BUFx4 on
+reads 263.2 and 175.2 ps for ``core_clk``, because its SDC puts a BUFx4 on
 the clock port. The lane tree must bring the registers of the DSP stage, the
 serializer and the neighbouring slices to the slices' mean arrival, not to
 their clock pins.
@@ -87,8 +87,8 @@ their clock pins.
 Neither this note nor the interface specification gave a skew between
 neighbouring slices. We propose that the lane tree deliver ``core_clk`` to
 two abutted slices within 30 ps of each other at both corners. The lane
-composition below uses this figure, and it is open for the lane owner to
-confirm.
+composition below uses this figure. It is a proposal for the lane owner,
+and it holds only once the lane owner confirms it.
 
 Port timing
 -----------
@@ -154,8 +154,9 @@ Hold uncertainty is 10 ps.
 The SDC refers every budget to the register nearest the mean arrival, so the
 reference follows the built tree at each corner. Sign-off holds every
 register on a port path within 5% of the period of the mean. The largest
-distance is 31.9 ps at SS and 39.1 ps at FF for ``core_clk``, against
-45.7 ps, and under 8 ps for ``cfg_clk`` and ``mon_clk`` (run 4).
+distance for ``core_clk`` is 34.4 ps at SS (``dac_data[0]``) and 25.7 ps at
+FF (``u_capture.window[99]``), against 45.7 ps. For ``cfg_clk`` and
+``mon_clk`` it stays under 5 ps.
 
 The skew schedule moves no port register. Its SRAM group is not counted in
 the mean, because macros are left out of it, and its four late accumulator
@@ -178,7 +179,7 @@ get exactly the outside share, counted from the mean arrival in the
 arrival table. Setup is timed with the SS view and hold with the FF view,
 each in a session of its own.
 
-.. list-table:: Lane composition on the views (``build/r2/eco_final``)
+.. list-table:: Lane composition on the views of clean build 4
    :header-rows: 1
 
    * - Path
@@ -186,55 +187,53 @@ each in a session of its own.
      - Slack
    * - chain, west to east, 30 ps skew
      - setup SS
-     - +166.9 ps
+     - +170.2 ps
    * - chain, west to east, 30 ps skew
      - hold FF
-     - +66.4 ps
+     - +39.3 ps
    * - north ``win_*`` at 410 ps
      - setup SS
-     - +60.0 ps
+     - +73.1 ps
    * - north ``gtot_*`` at 500 ps
      - setup SS
-     - +44.0 ps
+     - +90.5 ps
    * - south ``dac_*`` at 365 ps
      - setup SS
-     - +181.2 ps
+     - +215.8 ps
    * - north ``win_*`` at 0 ps
      - hold FF
-     - +42.6 ps
+     - +27.9 ps
    * - north ``gtot_*`` at 0 ps
      - hold FF
-     - +50.6 ps
+     - +33.2 ps
    * - south ``dac_*`` at 0 ps
      - hold FF
-     - +72.2 ps
+     - +55.6 ps
 
 The two chain budgets fit the period with room. Together with the 30 ps
 skew and 27.4 ps of uncertainty, 320 + 320 ps leave 216.9 ps of the
-914.3 ps. The slices do
-not split the chain as the budgets do, though. The west slice's
-``chain_out`` is valid 220.0 ps after its mean arrival, 100 ps inside the
-east slice's 320 ps input budget. The east slice's ``chain_in`` needs its
-data 535.1 ps before its next mean edge, 215 ps more than the west slice's
-output budget leaves to it. The chain input is the slice's worst setup path
-(1.1 ps at SS in run 4). Each slice's SDC holds each side only to its own
+914.3 ps. The slices do not split the chain as the budgets do, though. The
+west slice's ``chain_out`` is valid 189.1 ps after its mean arrival,
+130.9 ps inside the east slice's 320 ps input budget. The east slice's
+``chain_in`` needs its data 518.3 ps before its next mean edge, 198.3 ps more
+than the west slice's output budget leaves to it. The chain input is the
+slice's worst setup path (+18.2 ps at SS, ``chain_in_valid`` into
+``u_chain.addend[4]``). Each slice's SDC holds each side only to its own
 567 ps, so the pair closes on the short output side, and the lane must keep
 timing the chain from the views after every change to either end.
 
-The chain pins do not line up across the abutment. ``chain_in`` sits on M4
-at the west edge from y = 172.8 to 217.7 um at a 1.4 um pitch, and
-``chain_out`` on M4 at the east edge from y = 173.5 to 263.8 um at a 2.8 um
-pitch, so bit ``i`` is 0.7 to 46.1 um apart between neighbours. With every
-layer obstructed over the slice, abutted slices leave no room for the jog.
-Either the pins are placed again to mirror each other, or the lane keeps a
-routing channel between slices and adds its wire to the chain timing above.
+The chain needs no wire of its own, because the chain pins face each other
+across the abutment (see Pins and layers). The composition above therefore
+holds for abutted slices as they are.
 
 Hold margin for flat timing
 ---------------------------
 
-The slice's own hold slack is +4.9 ps at FF (run 4). Flat timing of a top
-in ``sta`` has read hold inside a block 4 to 6 ps worse than the block alone,
-so that margin can be used up at the lane. A lane that times flat must
+The slice's own hold slack at FF is +10.0 ps, on an AXI write-data input
+(``s_axi_wdata[14]`` into ``req_wdata[14]``), and its worst
+register-to-register path keeps +12.2 ps. Flat timing of a top in ``sta``
+has read hold inside a block 4 to 6 ps worse than the block alone, so up to
+6 ps of that margin can be used up at the lane. A lane that times flat must
 check hold at FF on the slice's internal paths, not only at its ports.
 
 Pins and layers
@@ -252,18 +251,33 @@ edges.
      - Pins
    * - north
      - M5
-     - ``win_data``, ``win_valid`` (129), ``gtot_data``, ``gtot_valid`` (33)
+     - ``gtot_valid``, ``gtot_data`` (33), ``win_valid``, ``win_data`` (129),
+       west to east
    * - south
      - M5
      - ``dac_data``, ``dac_valid`` (33), ``scan_in``, ``scan_out``,
        ``scan_en``, ``test_mode`` (18)
    * - west
      - M4
-     - ``chain_in`` (33), ``s_axi_*`` (106), ``mon_*`` (27), three clocks,
-       three resets
+     - ``chain_in_valid``, ``chain_in_data`` (33), ``s_axi_*`` (106),
+       ``mon_*`` (27), three clocks, three resets
    * - east
      - M4
-     - ``chain_out`` (33)
+     - ``chain_out_valid``, ``chain_out_data`` (33)
+
+Each valid input takes the western slot of its north group, because it
+drives the window counter, the set-load logic and the lane-total update at
+the west end of the north band. ``gtot_valid`` is at x = 37.7 um with
+``gtot_data`` from 38.4 to 59.0 um, and ``win_valid`` is at x = 59.6 um with
+``win_data`` from 60.3 to 145.6 um.
+
+The chain pins face each other pin for pin. ``chain_out_data[i]`` on the east
+edge is at the height and on the layer (M4) of ``chain_in_data[i]`` on the
+west edge, from y = 176.1 um for bit 0 to 217.7 um for bit 31 at a
+1.344 um pitch. ``chain_in_valid`` and ``chain_out_valid`` share the southern
+slot of the group at y = 174.7 um, next to the addend registers and the word
+index that the valid enables. Abutted slices therefore join the chain with
+no jog.
 
 The LEF obstructs M1 to M9 over the whole die, so the lane routes nothing
 across a slice. The supply pins are straps on M9 over the full core height
@@ -275,8 +289,10 @@ Power
 
 Macro power is assumed, not measured: 6 mW per ``fakeram_256x128``, 2.5 mW
 per ``fakeram7_256x32`` and 3 mW for the ``fakeram7_64x256``, 71 mW in total at
-all corners. The logic adds its power at the activity of the workload run.
-At SS this is at least 113 mA per rail.
+all corners. Sign-off adds this to the 52.3 mW that the macros' typical
+Liberty views give, so it counts 123.3 mW for the macros. The logic adds its
+power at the activity of the workload run. The slice draws 143.9 mW at SS
+(about 228 mA per rail at 0.63 V) and 155.7 mW at FF.
 
 The slice's static drop is held to 3% of the supply per rail, measured from
 its M9 supply pins. The sign-off sources stand on every M9 strap at a
@@ -294,17 +310,18 @@ needs its own share of the chip's budget.
      - Left for the lane grid
      - Source
    * - SS
-     - 1.94%
+     - 1.91% (12.0 mV)
      - 3%
-     - 1.06%
-     - run 4, estimate
+     - 1.09%
+     - sign-off run, estimate
    * - FF
-     - 1.71%
+     - 1.59% (12.3 mV)
      - 3%
-     - 1.29%
-     - run 4 (FF run), estimate
+     - 1.41%
+     - FF drop run, estimate
 
-Both drops rest on the assumed macro power, so they are estimates.
+Both figures are for ``VDD``, the worse rail (``VSS`` drops 1.58% at SS and
+1.16% at FF). They rest on the assumed macro power, so they are estimates.
 
 Hand-off views
 --------------
@@ -340,16 +357,17 @@ Nothing in the folder is committed.
 
 Each Liberty view is written in a session with one corner loaded and no
 driving cell, so its arcs count from the clock pin. ``write_timing_model``
-leaves the SDC's derates out of its setup and hold arcs, which then read up
-to 31 ps short of flat timing at SS, so every port arc is measured again
-with the derates and written over the model's value. The SS view carries the
-latest clock-to-output, for setup, and the FF view the earliest, for hold.
-The cell is not marked as a macro, because OpenSTA would otherwise take the
-clock tree path arcs off both ends of every path through it. On the
-unmodified model the lane composition read the chain 137 ps better for
-setup and 139 ps better for hold than it is, and failed the north inputs by
-up to 100 ps that they do not miss. The reset ports keep the model's arcs, since
-they are asynchronous and bounded by ``set_max_delay``.
+leaves the SDC's derates out of its setup and hold arcs, so every port arc is
+measured again with the derates and written over the model's value. The SS
+view carries the latest clock-to-output, for setup, and the FF view the
+earliest, for hold. The cell is not marked as a macro, because OpenSTA would
+otherwise take the clock tree path arcs off both ends of every path through
+it. On the database of the second routed pass, the model's own arcs read up
+to 31 ps short of flat timing at SS, and with them the lane composition read
+the chain 137 ps better for setup and 139 ps better for hold than it was, and
+failed the north inputs by up to 100 ps that they did not miss. These
+figures were not measured again in clean build 4. The reset ports keep the
+model's arcs, since they are asynchronous and bounded by ``set_max_delay``.
 
 ``scripts/check_views.tcl`` compares the LEF's pins (name, layer, rectangle,
 direction, use) with the database's, checks that every layer in use and M1

@@ -13,11 +13,13 @@ of the unscheduled ``core_clk`` sinks. A buffer offset shrinks at FF, so
 each group is planned at both corners from the same cells, and hold at FF is
 judged against the FF value.
 
-Every figure below comes from ``make skew-report`` on the ECO database of
-the second routed pass (build folder ``r2``, ``eco_final``), one session for
-each mode and corner, with the SS and FF parasitics extracted for that
-database. Rows of ``sram_early`` rest on the macros' typical-only timing
-views with the corner derate of the SDC and are estimates.
+Every figure below comes from ``make skew-report`` in clean build 4 (make
+signoff on a clean checkout, commit d8b1e6c), on its ECO database
+(``eco_final``), one session for each mode and corner, with the SS and FF
+parasitics extracted for that database. Rows of ``sram_early`` rest on the
+macros' typical-only timing views with the corner derate of the SDC and are
+estimates. The reasons in the group table give the figures that led to each
+group when the schedule was planned, and these were not measured again.
 
 Groups
 ------
@@ -46,11 +48,11 @@ Groups
        feeds itself on the same branch, and its readout into the chain
        register has over 300 ps to give.
    * - ``acc_late_g1``
-     - 168 ring registers of lane 1
+     - 168 ring registers of lane 1, two of them SLVT
      - as lane 0
      - as lane 0
    * - ``acc_late_g2``
-     - 168 ring registers of lane 2
+     - 168 ring registers of lane 2, one of them SLVT
      - as lane 0
      - as lane 0
    * - ``acc_late_g3``
@@ -77,48 +79,50 @@ Offsets
      - Largest sink SS / FF
    * - ``sram_early`` (estimate)
      - -50
-     - -42.6
-     - -42.6
+     - -46.5
+     - -46.5
      - -40
-     - -40.0
-     - -40.0
-     - 48.6 / 46.9
+     - -41.1
+     - -41.1
+     - 49.2 / 45.1
    * - ``acc_late_g0``
      - +30
-     - +29.5
-     - +29.5
+     - +25.0
+     - +25.0
      - +7
-     - +3.7
-     - +3.7
-     - 32.6 / 7.2
+     - +3.1
+     - +3.1
+     - 28.7 / 7.3
    * - ``acc_late_g1``
      - +30
-     - +34.9
-     - +34.9
+     - +32.2
+     - +32.2
      - +7
-     - +3.7
-     - +3.7
-     - 39.0 / 8.4
+     - +4.4
+     - +4.4
+     - 37.0 / 9.6
    * - ``acc_late_g2``
      - +30
-     - +36.2
-     - +36.2
+     - +34.2
+     - +34.2
      - +7
-     - +5.4
-     - +5.4
-     - 42.1 / 12.2
+     - +6.8
+     - +6.8
+     - 38.6 / 11.6
    * - ``acc_late_g3``
      - +30
-     - +34.7
-     - +34.7
+     - +34.4
+     - +34.4
      - +7
-     - +4.9
-     - +4.9
-     - 38.2 / 8.7
+     - +6.4
+     - +6.4
+     - 38.7 / 10.9
 
-The reference is 256.4 ps at SS and 176.1 ps at FF. Every group lies within
-15 ps of its plan, and no single sink is more than 48.6 ps off the
-reference. The lane offsets at FF come out at about half their plan.
+The reference is 258.3 ps at SS and 174.3 ps at FF. Every group lies within
+5 ps of its plan (the limit is 15 ps), and no single sink is more than
+49.2 ps off the reference. Lane 0 comes out 5 ps short of its plan at SS and
+the other lanes up to 4.4 ps over it. At FF the lane offsets are 3.1 to
+6.8 ps against the 7 ps planned.
 
 Setup gained at SS
 ------------------
@@ -141,82 +145,84 @@ changes, so the figure is good to about 2 ps.
      - Worst path
    * - ``sram_early`` (estimate)
      - SRAM read, gains
-     - +167.0
-     - +124.4
+     - +168.7
+     - +122.2
      - ``u_loopback.g_bank[3]`` ``rd_out[13]`` to ``u_loopback.fresh``
    * - ``sram_early`` (estimate)
      - into the SRAMs, costs
-     - +188.8
-     - +231.5
-     - ``u_capture.g_channel[1].g_bank[0].u_bank.wdata[41]`` to
-       ``g_bank[2]`` ``wd_in[41]``
+     - +264.9
+     - +311.4
+     - ``u_capture.g_channel[0].g_bank[0].u_bank.wdata[94]`` to
+       ``g_bank[2]`` ``wd_in[94]``
    * - ``acc_late_g0``
      - product into the ring, gains
-     - +80.0
-     - +50.5
-     - ``product[1]`` to ``gradients[163]``
+     - +66.3
+     - +41.3
+     - ``product[0]`` to ``gradients[163]``
    * - ``acc_late_g0``
      - ring head through the adder
-     - +70.8
-     - +70.8
+     - +72.8
+     - +72.8
      - ``gradients[0]`` to ``gradients[163]``
    * - ``acc_late_g0``
      - ring into the chain register, costs
-     - +343.8
-     - +373.4
-     - ``gradients[8]`` to ``u_chain.addend[7]``
+     - +330.2
+     - +355.2
+     - ``gradients[12]`` to ``u_chain.addend[11]``
    * - ``acc_late_g1``
      - product into the ring
-     - +50.1
-     - +15.2
-     - ``product[2]`` to ``gradients[331]``
+     - +42.1
+     - +9.8
+     - ``product[0]`` to ``gradients[331]``
    * - ``acc_late_g1``
      - ring head through the adder
-     - +47.8
-     - +47.8
-     - ``gradients[170]`` to ``gradients[331]``
+     - +48.9
+     - +48.9
+     - ``gradients[169]`` to ``gradients[331]``
    * - ``acc_late_g1``
      - ring into the chain register
-     - +358.5
-     - +393.4
-     - ``gradients[176]`` to ``u_chain.addend[7]``
+     - +347.4
+     - +379.6
+     - ``gradients[180]`` to ``u_chain.addend[11]``
    * - ``acc_late_g2``
      - product into the ring
-     - +26.1
-     - -10.1
-     - ``product[0]`` to ``gradients[499]``
+     - +43.9
+     - +9.7
+     - ``product[2]`` to ``gradients[499]``
    * - ``acc_late_g2``
      - ring head through the adder
-     - +43.3
-     - +43.3
-     - ``gradients[339]`` to ``gradients[499]``
+     - +31.4
+     - +31.4
+     - ``gradients[338]`` to ``gradients[499]``
    * - ``acc_late_g2``
      - ring into the chain register
-     - +339.8
-     - +376.0
-     - ``gradients[344]`` to ``u_chain.addend[7]``
+     - +354.2
+     - +388.4
+     - ``gradients[337]`` to ``u_chain.addend[0]``
    * - ``acc_late_g3``
      - product into the ring
-     - +64.7
-     - +30.0
-     - ``product[1]`` to ``gradients[671]``
+     - +47.7
+     - +13.3
+     - ``product[0]`` to ``gradients[671]``
    * - ``acc_late_g3``
      - ring head through the adder
-     - +64.5
-     - +64.5
+     - +88.1
+     - +88.1
      - ``gradients[505]`` to ``gradients[671]``
    * - ``acc_late_g3``
      - ring into the chain register
-     - +387.9
-     - +422.6
-     - ``gradients[506]`` to ``u_chain.addend[1]``
+     - +394.6
+     - +429.0
+     - ``gradients[516]`` to ``u_chain.addend[11]``
 
 The ring registers carry the names ``gradients[*]`` in the netlist, and the
-product registers are ``u_lms.g_lane[N].u_lane.product[*]``. Lane 2 needs
-its offset, because without it the product path would miss setup by
-10.1 ps. In lanes 0 and 1 the tighter accumulate path starts at the ring
-head, which the offset does not move. In ``shift`` (10 ns tester clock)
-every one of these paths keeps more than 5.9 ns at SS.
+product registers are ``u_lms.g_lane[N].u_lane.product[*]``. Without its
+offset no lane would miss setup, but the product path of lanes 1 and 2 would
+keep less than 10 ps and that of lane 3 about 13 ps. With the offsets the
+product path keeps at least +42.1 ps in every lane. In lane 2 the tighter
+accumulate path starts at the ring head (+31.4 ps), which the offset does not
+move. In ``shift`` (10 ns tester clock) every one of these paths keeps more
+than 5.8 ns at SS.
 
 Hold cost at FF
 ---------------
@@ -231,30 +237,31 @@ The offsets are small at FF, so the hold they cost is small too.
      - Inside the group
      - Out of the group, as routed / offset out
    * - ``sram_early`` (estimate)
-     - +8.3 / -31.7 (gains)
+     - +12.9 / -28.2 (gains)
      - no path
-     - +82.3 / +122.3 (costs)
+     - +88.7 / +129.7 (costs)
    * - ``acc_late_g0``
-     - +10.5 / +14.2 (costs)
-     - +15.7
-     - +16.0 / +12.3 (gains)
+     - +13.9 / +17.0 (costs)
+     - +16.4
+     - +14.2 / +11.2 (gains)
    * - ``acc_late_g1``
-     - +13.0 / +16.7
-     - +18.3
-     - +14.4 / +10.8
+     - +12.4 / +16.8
+     - +17.1
+     - +14.3 / +9.9
    * - ``acc_late_g2``
-     - +10.8 / +16.2
-     - +16.0
-     - +13.0 / +7.6
+     - +14.3 / +21.1
+     - +16.4
+     - +14.3 / +7.4
    * - ``acc_late_g3``
-     - +11.5 / +16.4
-     - +15.7
-     - +20.1 / +15.2
+     - +16.4 / +22.7
+     - +16.3
+     - +15.4 / +9.0
 
 The same slacks come out in ``shift``. The worst hold path into every ring
-ends at a scan input (``SI``), from a product register or from another
-lane's ring. Without the early clock the SRAM inputs would miss hold by
-31.7 ps, and no group is below +8 ps with it.
+ends at a scan input (``SI``). It starts at a product register in lanes 1
+and 3, at the ring of lane 1 in lane 2, and at the chain word index
+(``u_chain.in_index[0]``) in lane 0. Without the early clock the SRAM inputs
+would miss hold by 28.2 ps, and with it no group is below +12 ps.
 
 Hold buffers are the cells named ``hold<N>`` by hold repair. The table counts
 those in the fan-in of the group's data pins, those of them whose every
@@ -272,41 +279,43 @@ outputs, and those on paths from the group back into itself.
      - Inside
    * - ``sram_early``
      - 1,704
-     - 465, 33.90
-     - 330, 24.06
-     - 36, 2.62
+     - 301, 21.94
+     - 231, 16.84
+     - 0
      - 0
    * - ``acc_late_g0``
      - 504
-     - 39, 2.84
-     - 38, 2.77
-     - 64, 4.67
+     - 48, 3.50
+     - 48, 3.50
+     - 21, 1.53
      - 0
    * - ``acc_late_g1``
      - 504
-     - 62, 4.52
-     - 61, 4.45
-     - 83, 6.05
+     - 55, 4.01
+     - 52, 3.79
+     - 67, 4.88
      - 0
    * - ``acc_late_g2``
      - 504
-     - 91, 6.63
-     - 89, 6.49
-     - 79, 5.76
-     - 1, 0.07
+     - 95, 6.93
+     - 92, 6.71
+     - 55, 4.01
+     - 4, 0.29
    * - ``acc_late_g3``
      - 504
-     - 20, 1.46
-     - 20, 1.46
-     - 45, 3.28
-     - 0
+     - 42, 3.06
+     - 42, 3.06
+     - 21, 1.53
+     - 1, 0.07
 
-In ``shift`` the fan-in of each ring holds 5 more buffers, and the other
-columns are the same. The early clock does not keep the macro inputs free of
-hold buffers. The 330 buffers that reach nothing but SRAM inputs take
-24.06 um2, 7% of all hold-buffer area. Hold repair works to a margin of
-15 ps after the tree and after routing and 12 ps in the ECO, which is more
-than the +8.3 ps the early clock leaves on those inputs.
+In ``shift`` the fan-in of each ring holds 3 more buffers (0.22 um2), and
+the other columns are the same. The early clock does not keep the macro
+inputs free of hold buffers. The 231 buffers that reach nothing but SRAM
+inputs take 16.84 um2, 6.7% of all hold-buffer area. Hold repair works to a
+margin of 15 ps after the tree and after routing and 12 ps in the ECO, so it
+buffers every macro input that the early clock alone leaves below that
+margin. The worst of those inputs ends at +12.9 ps. No hold buffer sits
+behind the SRAM outputs.
 
 Figures around the schedule
 ---------------------------
@@ -319,25 +328,25 @@ Figures around the schedule
      - FF
      - Limit
    * - skew among unscheduled ``core_clk`` and ``cfg_clk`` sinks (3,765)
-     - 66.1 ps
-     - 75.7 ps
+     - 51.9 ps
+     - 52.1 ps
      - 80 ps
    * - skew among ``mon_clk`` sinks (255)
-     - 7.1 ps
-     - 7.6 ps
+     - 4.5 ps
+     - 4.7 ps
      - 80 ps
    * - largest insertion delay, scheduled sinks included
-     - 323.2 ps (ring of lane 2)
-     - 235.3 ps
+     - 321.4 ps (ring of lane 3)
+     - 217.9 ps (``u_capture.window[99]``)
      - 350 ps
-   * - largest single offset (``u_loopback.g_bank[5]`` SRAM, estimate)
-     - -48.6 ps
-     - -46.9 ps
+   * - largest single offset (SRAM, estimate)
+     - -49.2 ps (``u_capture.g_channel[0].g_bank[1]``)
+     - -45.1 ps (``u_loopback.g_bank[6]``)
      - 100 ps
    * - hold buffers, share of standard-cell area
-     - 5.39% (4,766 cells, 347.4 of 6,444.0 um2)
+     - 3.96% (3,440 cells, 250.8 of 6,334.7 um2)
      -
-     - 10%
+     - 10% (633.5 um2)
 
 The figures are the same in ``func`` and ``shift``. The tree uses SLVT
 buffers (BUFx16f at the root and trunk, BUFx12 and BUFx16f below). RVT and
