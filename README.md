@@ -8,7 +8,7 @@ The routed layout is in `runs/layout.png`. Both pictures come from clean build 4
 
 ## Status
 
-**Signed off.** One `make signoff` on a clean checkout (clean build 4) gave `SIGNOFF PASS` (27 checks passed) and every own check passed. Its stages were built from commit 7374e65; the run's last steps (final timing, the recorded sign-off run and the own checks) ran at commit d8b1e6c, which changed only the make targets around them, so every stage kept its recorded input hashes. Release 1.0 is described under Release.
+**Signed off.** One `make signoff` on a clean checkout (clean build 4) gave `SIGNOFF PASS` (27 checks passed) and every own check passed. Its stages were built from commit 7374e65; the run's last steps (final timing, the recorded sign-off run and the own checks) ran at commit d8b1e6c, which changed only the make targets around them, so every stage kept its recorded input hashes. Release 1.0 is not declared yet (see Release).
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Release
 
-Release 1.0 is the release run of this commit, `make signoff SIGNOFF_FLAGS=--release`, on the stages of clean build 4.
+Release 1.0 is not declared yet. Its run, `make signoff SIGNOFF_FLAGS=--release` at commit 5b6d1f1 on the stages of clean build 4, was started but had not finished when the work stopped, so no release verdict exists.
 
 ## Closed and open
 
