@@ -88,14 +88,31 @@ ci-checks: global_place
 clean-flow:
 	rm -rf $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place
 
+# RELEASE
+# make signoff builds release 1.0, applies the chain input ECO to its routed database and signs off
+# the result as release 1.1. RELEASE=1.0 signs off the release 1.0 database with its own configuration.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+SIGNOFF_CONFIG = signoff/amxeq_slice.toml
+SIGNED_NAME    = eco_final
+SIGNED_STAGE   = eco
+SIGNED_RTL     = rtl
+else
+SIGNOFF_CONFIG = signoff/amxeq_slice_eco.toml
+SIGNED_NAME    = chain_final
+SIGNED_STAGE   = chain-eco
+SIGNED_RTL     = $(BUILD_DIR)/eco_rtl/root/rtl
+endif
+SIGNED = $(BUILD_DIR)/$(SIGNED_NAME)
+
 # CLOCK TREE, ROUTING AND VIEWS
 -include flow/back.mk
 -include flow/handoff.mk
 -include flow/skew.mk
+-include eco/chain_input.mk
 
 # LANDING CHECKS
 # Each step runs even when an earlier one failed, and the last line counts them.
-SIGNOFF_CONFIG = signoff/amxeq_slice.toml
 CI_DIR = $(BUILD_DIR)/ci
 
 .PHONY: ci ci-vectors ci-fourstate ci-formal ci-function ci-early
@@ -121,34 +138,44 @@ ci-fourstate:
 	tail -1 $(CI_DIR)/fourstate.log
 
 # Mutant 21 of the coefficient store is equivalent while cfg_clk is core_clk/2 on aligned edges.
+# The grad_chain ECO is equivalent at the ports when every reset lasts two cycles or more. Its
+# short_reset task allows one-cycle resets and must end in a counterexample on a port, which sby
+# reports as rc=0 because the task expects the failure.
 ci-formal:
 	@mkdir -p $(BUILD_DIR)/formal $(CI_DIR)
 	sby -f --prefix $(BUILD_DIR)/formal/mutant21 formal/mutant21.sby > $(CI_DIR)/formal.log 2>&1 \
 		|| { tail -20 $(CI_DIR)/formal.log; exit 1; }
 	grep -E "DONE \(PASS" $(CI_DIR)/formal.log
+	sby -f --prefix $(BUILD_DIR)/formal/chain_eco formal/chain_eco.sby prove > $(CI_DIR)/chain_eco.log 2>&1 \
+		|| { tail -20 $(CI_DIR)/chain_eco.log; exit 1; }
+	grep -E "successful proof by k-induction|DONE \(PASS, rc=0\)" $(CI_DIR)/chain_eco.log
+	sby -f --prefix $(BUILD_DIR)/formal/chain_eco formal/chain_eco.sby short_reset > $(CI_DIR)/chain_eco_short_reset.log 2>&1 \
+		|| { tail -20 $(CI_DIR)/chain_eco_short_reset.log; exit 1; }
+	grep -E "failed assertion chain_eco\.port_" $(CI_DIR)/chain_eco_short_reset.log
+	grep -E "DONE \(FAIL, rc=0\)" $(CI_DIR)/chain_eco_short_reset.log
 
-ci-function:
+ci-function: $(if $(filter 1.0,$(RELEASE)),,eco-rtl)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
+# The flow up to placement is release 1.0's.
 ci-early: global_place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/global_place.odb --out $(CI_DIR)/early
+	signoff run signoff/amxeq_slice.toml --early $(BUILD_DIR)/place/global_place.odb --out $(CI_DIR)/early
 
 # FULL SIGN-OFF
-# Sign-off reads the database after the ECO and records its figures in runs/signoff.csv. The whole
+# Sign-off reads the signed database and records its figures in runs/signoff.csv. The whole
 # run judges the drop at SS; the FF drop needs a run of its own. The own checks, the skew report,
 # the hand-off views with their checks and the pictures follow. SIGNOFF_FLAGS=--release applies
 # the release bars against the recorded figures.
 .PHONY: signoff power-sources
-SIGNED = $(BUILD_DIR)/eco_final
 # A release run compares its figures with the record and may not write it.
 SIGNOFF_RECORD = $(if $(findstring --release,$(SIGNOFF_FLAGS)),,--record)
 
-power-sources: eco
+power-sources: $(SIGNED_STAGE)
 	FINAL_DB=$(SIGNED)/amxeq_slice.odb SOURCES_OUT=$(SIGNED)/power_sources.toml \
 		$(OPENROAD) scripts/power_sources.tcl > $(SIGNED)/power_sources.log 2>&1
 	diff -q $(SIGNED)/power_sources.toml signoff/power_sources.toml
 
-signoff: eco power-sources final-timing
+signoff: $(SIGNED_STAGE) power-sources final-timing
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full \
 		|| status=1; \
@@ -158,7 +185,7 @@ signoff: eco power-sources final-timing
 	FINAL_DB=$(SIGNED)/amxeq_slice.odb $(OPENROAD) scripts/check_cells.tcl || status=1; \
 	scripts/scan_shift.sh $(SIGNED)/amxeq_slice.v || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	scripts/fourstate.sh > $(BUILD_DIR)/signoff/fourstate.log 2>&1 || status=1; \
+	RTL_DIR=$(SIGNED_RTL) scripts/fourstate.sh > $(BUILD_DIR)/signoff/fourstate.log 2>&1 || status=1; \
 	tail -1 $(BUILD_DIR)/signoff/fourstate.log; \
 	$(MAKE) --no-print-directory skew-report || status=1; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
@@ -171,7 +198,14 @@ signoff: eco power-sources final-timing
 # The routed layout and the floorplan drawing, for the run records.
 .PHONY: pictures
 pictures:
-	$(OPENROAD) scripts/layout_picture.tcl > $(SIGNED)/layout_picture.log 2>&1
+	FINAL_DIR=$(SIGNED) $(OPENROAD) scripts/layout_picture.tcl > $(SIGNED)/layout_picture.log 2>&1
 	FINAL_DB=$(SIGNED)/amxeq_slice.odb SVG_OUT=$(SIGNED)/floorplan.svg \
 		$(OPENROAD) scripts/floorplan_svg.tcl > $(SIGNED)/floorplan_svg.log 2>&1
 	convert -font DejaVu-Sans $(SIGNED)/floorplan.svg $(SIGNED)/floorplan.png
+
+# The worst paths of the signed database's final timing, for the run records. RUN names the run.
+.PHONY: worst-paths
+worst-paths:
+	@[ -n "$(RUN)" ] || { echo "worst-paths: give RUN, the name of the run"; exit 1; }
+	python3 scripts/worst_paths.py "$(RUN)" $(SIGNED) > $(BUILD_DIR)/worst_paths.txt
+	cp $(BUILD_DIR)/worst_paths.txt runs/worst_paths.txt
