@@ -67,17 +67,17 @@ signoff-own: final
 	exit $$status
 
 # FINAL TIMING
-# One session for each mode and corner, as sign-off times them, on the ECO database. The corners
+# One session for each mode and corner, as sign-off times them, on the signed database. The corners
 # of a mode run side by side; the modes one after the other, since two sessions of one corner
 # would unpack the same Liberty copy at once.
 .PHONY: final-timing
-final-timing: eco
-	@status=0; rm -f $(BUILD_DIR)/eco_final/timing_*_*.txt; \
+final-timing: $(SIGNED_STAGE)
+	@status=0; rm -f $(SIGNED)/timing_*_*.txt; \
 	for mode in func shift; do pids=""; for corner in ss tt ff; do \
-		BUILD_DIR=$(BUILD_DIR) FINAL_NAME=eco_final VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+		BUILD_DIR=$(BUILD_DIR) FINAL_NAME=$(SIGNED_NAME) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
 			openroad -no_init -exit -threads 2 flow/timing_report.tcl \
-			> $(BUILD_DIR)/eco_final/timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+			> $(SIGNED)/timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; done; \
-	cat $(BUILD_DIR)/eco_final/timing_*_*.txt; \
-	[ $$(cat $(BUILD_DIR)/eco_final/timing_*_*.txt | wc -l) -eq 12 ] || status=1; \
+	cat $(SIGNED)/timing_*_*.txt; \
+	[ $$(cat $(SIGNED)/timing_*_*.txt | wc -l) -eq 12 ] || status=1; \
 	exit $$status

@@ -1,8 +1,8 @@
 # SKEW REPORT
-# The report reads the ECO database as it stands and builds nothing, so make eco comes first after
-# any change to the flow.
+# The report reads the signed database as it stands and builds nothing, so make signoff comes first
+# after any change to the flow.
 SKEW_REPORT_DIR = $(BUILD_DIR)/skew_report
-SKEW_FINAL_DIR  = $(BUILD_DIR)/eco_final
+SKEW_FINAL_DIR  = $(SIGNED)
 
 .PHONY: skew-report
 

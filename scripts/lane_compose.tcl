@@ -159,14 +159,20 @@ if {$check eq "setup"} {
     set used [expr {2 * $budget(chain) + $neighbour_skew + $setup_uncertainty}]
     judge "chain budgets 320 + 320 + skew + uncertainty" $used [format %.1f $period] [expr {$period - $used}]
 
-    # Each side against what its neighbour's budget leaves it; the slices' own SDC only holds each
-    # side to the period less the budget, so these are reported and not judged.
+    # Each side against what its neighbour's budget leaves it. The slices' own SDC only holds each
+    # side to the period less the budget, so the split is judged only with LANE_SPLIT=1, which the
+    # chain input ECO has to meet.
     set output_side [expr {$latest - $arrival}]
     set input_side [expr {$requirement + $arrival}]
-    emit $check $corner "west clock-to-output after its mean arrival" [format %.1f $output_side] \
-        $budget(chain) [format %+.1f [expr {$budget(chain) - $output_side}]] note
-    emit $check $corner "east input requirement before its mean arrival" [format %.1f $input_side] \
-        $budget(chain) [format %+.1f [expr {$budget(chain) - $input_side}]] note
+    foreach {label figure} [list "west clock-to-output after its mean arrival" $output_side \
+                                 "east input requirement before its mean arrival" $input_side] {
+        if {[info exists ::env(LANE_SPLIT)] && $::env(LANE_SPLIT) eq "1"} {
+            judge $label $figure $budget(chain) [expr {$budget(chain) - $figure}]
+        } else {
+            emit $check $corner $label [format %.1f $figure] $budget(chain) \
+                [format %+.1f [expr {$budget(chain) - $figure}]] note
+        }
+    }
     judge "chain setup slack, west to east" $slack - $slack
 } else {
     judge "chain hold slack, west to east" $slack - $slack

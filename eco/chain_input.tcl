@@ -1,0 +1,372 @@
+# Chain input registered at its pins, as a functional ECO on the release 1.0 database.
+set stage_input eco_final/amxeq_slice.odb
+set ::clock_tree_built 1
+source flow/setup.tcl
+set start_dir [file dirname [file join $build_dir $stage_input]]
+source flow/clock_query.tcl
+set block [ord::get_db_block]
+set out_dir $build_dir/chain_eco
+file mkdir $out_dir
+
+# PARASITICS OF THE RELEASED DESIGN
+foreach corner {ss ff} {
+    read_spef -corner $corner $start_dir/${design}_$corner.spef
+}
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+proc chain_report {file_name} {
+    global out_dir
+    set_case_analysis 0 [get_ports scan_en]
+    report_checks -corner ss -path_delay max -from [get_ports {chain_in_valid chain_in_data*}] \
+        -group_path_count 3 -fields {fanout cap slew input_pins} -digits 1 > $out_dir/$file_name
+    unset_case_analysis [get_ports scan_en]
+}
+chain_report chain_before.rpt
+
+# QUERIES
+proc insts_matching {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc is_register {inst} {
+    return [[$inst getMaster] isSequential]
+}
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Register data pins that a net reaches through logic, as INSTANCE/PIN names.
+proc reached_pins {net} {
+    set queue [list $net]
+    set seen {}
+    set found {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [input_loads $net] {
+            set inst [$iterm getInst]
+            if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+                dict set found "[$inst getName]/[[$iterm getMTerm] getName]" 1
+            } else {
+                lappend queue [output_net $inst]
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+proc reaches_addend {net} {
+    foreach pin [reached_pins $net] {
+        if {[string match {u_chain.addend*/D} $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Loads of a net through buffers, past the buffers themselves.
+proc loads_past_buffers {net} {
+    set found {}
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend found {*}[loads_past_buffers [output_net $inst]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# REGISTERS
+set addend_registers [lsort -dictionary [lmap inst [insts_matching u_chain.addend*] {
+    expr {[is_register $inst] ? $inst : [continue]}
+}]]
+set valid_registers [lmap inst [insts_matching u_chain.in_valid*] {
+    expr {[is_register $inst] ? $inst : [continue]}
+}]
+if {[llength $addend_registers] != 27 || [llength $valid_registers] != 1} {
+    error "expected 27 addend registers and one in_valid register, found [llength $addend_registers] and [llength $valid_registers]"
+}
+set valid_register [lindex $valid_registers 0]
+puts "addend registers: [llength $addend_registers], valid register [$valid_register getName]"
+
+# Each register keeps the value of its RTL register, so QN is the inverse. The release selects
+# the addend as zero whenever chain_in_valid is low, which leaves the register's D low.
+
+# SELECT GATE
+# chain_in_valid reaches the addend registers through one inverter and the AOI211 that also sets
+# the early-word flag. The patch needs that gate's function with chain_in_valid high, which is its
+# AOI21 without input B.
+set select_gate ""
+foreach iterm [loads_past_buffers [$block findNet chain_in_valid]] {
+    set inst [$iterm getInst]
+    if {[is_register $inst] || ![string match INV* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach load [input_loads [output_net $inst]] {
+        if {[reaches_addend [output_net [$load getInst]]]} {
+            lappend select_gate $load
+        }
+    }
+}
+if {[llength $select_gate] != 1} {
+    error "expected one gate between chain_in_valid and the addend registers, found [llength $select_gate]"
+}
+set select_pin [lindex $select_gate 0]
+set select_inst [$select_pin getInst]
+if {![string match AOI211x* [[$select_inst getMaster] getName]] || [[$select_pin getMTerm] getName] ne "B"} {
+    error "select gate [pin_name $select_pin] ([[$select_inst getMaster] getName]) is not the expected AOI211 input B"
+}
+set select_net [output_net $select_inst]
+set select_loads [lmap iterm [input_loads $select_net] {
+    expr {[reaches_addend [output_net [$iterm getInst]]] ? $iterm : [continue]}
+}]
+puts "select gate [$select_inst getName], loads towards the addend: [lmap iterm $select_loads {pin_name $iterm}]"
+
+# Scan and functional loads of each addend register
+proc is_scan_load {iterm} {
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+        return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+    }
+    if {![is_buffer $inst]} {
+        return 0
+    }
+    set loads [loads_past_buffers [output_net $inst]]
+    set scan [llength [lmap load $loads {expr {[is_scan_load $load] ? 1 : [continue]}}]]
+    if {$scan > 0 && $scan < [llength $loads]} {
+        error "buffer [$inst getName] drives scan and functional loads"
+    }
+    return [expr {$scan > 0}]
+}
+
+# EDITS
+set new_cells {}
+proc new_cell {master name} {
+    global new_cells
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    lappend new_cells $inst
+    return $inst
+}
+
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc place_at {inst iterms} {
+    lassign [centre_of $iterms] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Addend select without chain_in_valid
+set select_new [new_cell AOI21x1_ASAP7_75t_L eco_chain_select]
+set select_new_net [odb::dbNet_create $block eco_chain_select_net]
+foreach {to from} {A1 A1 A2 A2 B C} {
+    [$select_new findITerm $to] connect [[$select_inst findITerm $from] getNet]
+}
+foreach iterm $select_loads {
+    $iterm disconnect
+    $iterm connect $select_new_net
+}
+[$select_new findITerm Y] connect $select_new_net
+place_at $select_new $select_loads
+
+# Registered valid to the adder, inverted as the flops give it
+set valid_n_net [[$valid_register findITerm QN] getNet]
+set valid_buffer [new_cell BUFx4f_ASAP7_75t_L eco_chain_valid]
+set valid_buffer_net [odb::dbNet_create $block eco_chain_valid_net]
+[$valid_buffer findITerm A] connect $valid_n_net
+[$valid_buffer findITerm Y] connect $valid_buffer_net
+
+# Adder inputs: ~(addend & in_valid) = QN(addend) | QN(in_valid)
+set mask_loads {}
+foreach register $addend_registers {
+    regexp {addend\\?\[(\d+)\\?\]} [$register getName] -> bit
+    set addend_n_net [[$register findITerm QN] getNet]
+    set functional [lmap iterm [input_loads $addend_n_net] {expr {[is_scan_load $iterm] ? [continue] : $iterm}}]
+    if {[llength $functional] == 0} {
+        error "addend register [$register getName] has no functional load"
+    }
+    set mask [new_cell OR2x2_ASAP7_75t_L eco_chain_mask_$bit]
+    set mask_net [odb::dbNet_create $block eco_chain_addend_n_$bit]
+    [$mask findITerm A] connect $addend_n_net
+    [$mask findITerm B] connect $valid_buffer_net
+    [$mask findITerm Y] connect $mask_net
+    foreach iterm $functional {
+        $iterm disconnect
+        $iterm connect $mask_net
+    }
+    place_at $mask $functional
+    lappend mask_loads [$mask findITerm B]
+    puts "mask $bit: [llength $functional] adder loads moved, [expr {[llength [input_loads $addend_n_net]] - 1}] scan loads kept"
+}
+place_at $valid_buffer $mask_loads
+puts "cells added by the patch: [llength $new_cells]"
+
+# PLACEMENT
+# Only the new cells move. Every other cell is locked while the patch is legalized.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+set before [cell_states]
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Every net on a new, moved or resized cell loses its detailed wires and is routed again.
+proc route_changed {before} {
+    global out_dir
+    set block [ord::get_db_block]
+    set changed_nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $changed_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "nets routed again: [dict size $changed_nets]"
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        error "detailed route left unrouted nets"
+    }
+}
+
+proc extract {} {
+    global out_dir platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/chain_eco.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $out_dir/chain_eco.spef
+    }
+    read_sdc constraints/func.sdc
+    set_propagated_clock [all_clocks]
+}
+
+global_route -start_incremental
+route_changed $before
+extract
+chain_report chain_after.rpt
+
+# TIMING AFTER THE PATCH
+# Released cells keep their size, so a miss here is mended by new cells only: sizing of the patch
+# for setup in the functional mode, hold buffers with scan_en free.
+set_case_analysis 0 [get_ports scan_en]
+set setup_slack [sta::worst_slack_cmd max]
+unset_case_analysis [get_ports scan_en]
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "after the patch: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 5} {
+    set before [cell_states]
+    foreach inst $locked {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    unset_dont_use $slvt_cells
+    set_dont_use $dont_use_cells
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 8
+    set relocked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend relocked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $relocked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $locked {
+        unset_dont_touch [get_cells [$inst getName]]
+    }
+    route_changed $before
+}
+
+# FILL
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+write_db $out_dir/chain_eco.odb
