@@ -125,8 +125,7 @@ if {[llength $addend_registers] != 27 || [llength $valid_registers] != 1} {
 set valid_register [lindex $valid_registers 0]
 puts "addend registers: [llength $addend_registers], valid register [$valid_register getName]"
 
-# Each register keeps the value of its RTL register, so QN is the inverse. The release selects
-# the addend as zero whenever chain_in_valid is low, which leaves the register's D low.
+# Every register keeps the value of its RTL register, so QN is the inverse.
 
 # SELECT GATE
 # chain_in_valid reaches the addend registers through one inverter and the AOI211 that also sets
@@ -158,25 +157,30 @@ set select_loads [lmap iterm [input_loads $select_net] {
 }]
 puts "select gate [$select_inst getName], loads towards the addend: [lmap iterm $select_loads {pin_name $iterm}]"
 
-# Scan and functional loads of each addend register
-proc is_scan_load {iterm} {
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-        return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    if {![is_buffer $inst]} {
-        return 0
-    }
-    set loads [loads_past_buffers [output_net $inst]]
-    set scan [llength [lmap load $loads {expr {[is_scan_load $load] ? 1 : [continue]}}]]
-    if {$scan > 0 && $scan < [llength $loads]} {
-        error "buffer [$inst getName] drives scan and functional loads"
-    }
-    return [expr {$scan > 0}]
+    return $states
 }
 
 # EDITS
+# The incremental global route starts ahead of the edits, so that it sees every new and changed net.
+set before [cell_states]
+remove_fillers
+global_route -start_incremental
+
+# Every net that gains or loses a pin is routed again, as is every net on a new cell.
 set new_cells {}
+set edited_nets {}
+proc move_load {iterm net} {
+    global edited_nets
+    dict set edited_nets [[$iterm getNet] getName] [$iterm getNet]
+    dict set edited_nets [$net getName] $net
+    $iterm disconnect
+    $iterm connect $net
+}
 proc new_cell {master name} {
     global new_cells
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -208,55 +212,110 @@ foreach {to from} {A1 A1 A2 A2 B C} {
     [$select_new findITerm $to] connect [[$select_inst findITerm $from] getNet]
 }
 foreach iterm $select_loads {
-    $iterm disconnect
-    $iterm connect $select_new_net
+    move_load $iterm $select_new_net
 }
 [$select_new findITerm Y] connect $select_new_net
 place_at $select_new $select_loads
 
-# Registered valid to the adder, inverted as the flops give it
-set valid_n_net [[$valid_register findITerm QN] getNet]
-set valid_buffer [new_cell BUFx4f_ASAP7_75t_L eco_chain_valid]
-set valid_buffer_net [odb::dbNet_create $block eco_chain_valid_net]
-[$valid_buffer findITerm A] connect $valid_n_net
-[$valid_buffer findITerm Y] connect $valid_buffer_net
-
-# Adder inputs: ~(addend & in_valid) = QN(addend) | QN(in_valid)
-set mask_loads {}
-foreach register $addend_registers {
-    regexp {addend\\?\[(\d+)\\?\]} [$register getName] -> bit
-    set addend_n_net [[$register findITerm QN] getNet]
-    set functional [lmap iterm [input_loads $addend_n_net] {expr {[is_scan_load $iterm] ? [continue] : $iterm}}]
-    if {[llength $functional] == 0} {
-        error "addend register [$register getName] has no functional load"
+# OUTPUT SELECT
+# The registered valid chooses between the sum and the word as it came in, at the output
+# registers' D. This equals gating the addend at the adder, but keeps the valid off the carry path,
+# which had 68 ps of setup at SS in release 1.0 and would lose about 140 ps behind the valid's
+# buffering. Each output register's D becomes v ? d : (~rst & in_data), an AO32 on the flops' QN
+# outputs and their inverses. The inverters and buffers stand beside their sources, so that the
+# adder's start points gain no long wire.
+proc buffered_nets {net} {
+    set found [list $net]
+    foreach iterm [input_loads $net] {
+        if {[is_buffer [$iterm getInst]]} {
+            lappend found {*}[buffered_nets [output_net [$iterm getInst]]]
+        }
     }
-    set mask [new_cell OR2x2_ASAP7_75t_L eco_chain_mask_$bit]
-    set mask_net [odb::dbNet_create $block eco_chain_addend_n_$bit]
-    [$mask findITerm A] connect $addend_n_net
-    [$mask findITerm B] connect $valid_buffer_net
-    [$mask findITerm Y] connect $mask_net
-    foreach iterm $functional {
-        $iterm disconnect
-        $iterm connect $mask_net
-    }
-    place_at $mask $functional
-    lappend mask_loads [$mask findITerm B]
-    puts "mask $bit: [llength $functional] adder loads moved, [expr {[llength [input_loads $addend_n_net]] - 1}] scan loads kept"
+    return $found
 }
-place_at $valid_buffer $mask_loads
+
+proc registers_by_bit {pattern count} {
+    set found {}
+    foreach inst [insts_matching $pattern] {
+        if {[is_register $inst] && [regexp {\[(\d+)\\?\]} [$inst getName] -> bit]} {
+            dict set found $bit $inst
+        }
+    }
+    if {[dict size $found] != $count} {
+        error "expected $count registers matching $pattern, found [dict size $found]"
+    }
+    return $found
+}
+
+# in_valid's D is chain_in_valid AND ~rst, so its other input gives ~rst
+set valid_gate [[[[$valid_register findITerm D] getNet] getFirstOutput] getInst]
+set valid_port_nets [lmap net [buffered_nets [$block findNet chain_in_valid]] {$net getName}]
+if {![string match AND2x* [[$valid_gate getMaster] getName]]} {
+    error "in_valid's D comes from [[$valid_gate getMaster] getName], not an AND2"
+}
+set run_net ""
+foreach pin {A B} {
+    set net [[$valid_gate findITerm $pin] getNet]
+    if {[lsearch -exact $valid_port_nets [$net getName]] < 0} {
+        lappend run_net $net
+    }
+}
+if {[llength $run_net] != 1} {
+    error "in_valid's AND2 [$valid_gate getName] has no single input apart from chain_in_valid"
+}
+puts "not-in-reset net [$run_net getName], from [$valid_gate getName]"
+
+set word_registers [registers_by_bit u_chain.in_data* 32]
+set out_registers [registers_by_bit chain_out_data* 32]
+foreach bit [dict keys $word_registers] {
+    set port_nets [lmap net [buffered_nets [$block findNet chain_in_data\[$bit\]]] {$net getName}]
+    if {[lsearch -exact $port_nets [[[[dict get $word_registers $bit] findITerm D] getNet] getName]] < 0} {
+        error "in_data register of bit $bit is not fed by its port through buffers alone"
+    }
+}
+
+set valid_n_net [[$valid_register findITerm QN] getNet]
+set valid_cell [new_cell INVx3_ASAP7_75t_L eco_chain_valid]
+set valid_net [odb::dbNet_create $block eco_chain_valid_net]
+[$valid_cell findITerm A] connect $valid_n_net
+[$valid_cell findITerm Y] connect $valid_net
+set idle_cell [new_cell BUFx4f_ASAP7_75t_L eco_chain_idle]
+set idle_net [odb::dbNet_create $block eco_chain_idle_net]
+[$idle_cell findITerm A] connect $valid_n_net
+[$idle_cell findITerm Y] connect $idle_net
+set run_cell [new_cell BUFx4f_ASAP7_75t_L eco_chain_run]
+set run_buffer_net [odb::dbNet_create $block eco_chain_run_net]
+[$run_cell findITerm A] connect $run_net
+[$run_cell findITerm Y] connect $run_buffer_net
+dict set edited_nets [$valid_n_net getName] $valid_n_net
+dict set edited_nets [$run_net getName] $run_net
+
+dict for {bit register} $out_registers {
+    set data_pin [$register findITerm D]
+    set sum_net [$data_pin getNet]
+    set word_n_net [[[dict get $word_registers $bit] findITerm QN] getNet]
+    set word_cell [new_cell INVx1_ASAP7_75t_L eco_chain_word_$bit]
+    set word_net [odb::dbNet_create $block eco_chain_word_$bit]
+    [$word_cell findITerm A] connect $word_n_net
+    [$word_cell findITerm Y] connect $word_net
+    dict set edited_nets [$word_n_net getName] $word_n_net
+    set select_cell [new_cell AO32x1_ASAP7_75t_L eco_chain_out_$bit]
+    set select_net [odb::dbNet_create $block eco_chain_out_d_$bit]
+    foreach {pin net} [list A1 $idle_net A2 $run_buffer_net A3 $word_net B1 $valid_net B2 $sum_net] {
+        [$select_cell findITerm $pin] connect $net
+    }
+    [$select_cell findITerm Y] connect $select_net
+    move_load $data_pin $select_net
+    place_at $select_cell [list $data_pin]
+    place_at $word_cell [list [[dict get $word_registers $bit] findITerm QN]]
+}
+place_at $valid_cell [list [$valid_register findITerm QN]]
+place_at $idle_cell [list [$valid_register findITerm QN]]
+place_at $run_cell [list [$valid_gate findITerm Y]]
 puts "cells added by the patch: [llength $new_cells]"
 
 # PLACEMENT
 # Only the new cells move. Every other cell is locked while the patch is legalized.
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-set before [cell_states]
-remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -273,9 +332,9 @@ check_placement -verbose
 # ROUTING
 # Every net on a new, moved or resized cell loses its detailed wires and is routed again.
 proc route_changed {before} {
-    global out_dir
+    global out_dir edited_nets
     set block [ord::get_db_block]
-    set changed_nets {}
+    set changed_nets $edited_nets
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -298,7 +357,8 @@ proc route_changed {before} {
     puts "nets routed again: [dict size $changed_nets]"
     global_route -end_incremental
     detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-    if {![design_is_routed]} {
+    if {![design_is_routed -verbose]} {
+        write_db $out_dir/unrouted.odb
         error "detailed route left unrouted nets"
     }
 }
@@ -315,7 +375,6 @@ proc extract {} {
     set_propagated_clock [all_clocks]
 }
 
-global_route -start_incremental
 route_changed $before
 extract
 chain_report chain_after.rpt
@@ -324,12 +383,17 @@ chain_report chain_after.rpt
 # Released cells keep their size, so a miss here is mended by new cells only: sizing of the patch
 # for setup in the functional mode, hold buffers with scan_en free.
 set_case_analysis 0 [get_ports scan_en]
-set setup_slack [sta::worst_slack_cmd max]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 unset_case_analysis [get_ports scan_en]
-set hold_slack [sta::worst_slack_cmd min]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "after the patch: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < 0 || $hold_slack < 5} {
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out_dir/worst_setup.rpt
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out_dir/worst_hold.rpt
+if {$setup_slack < 10 || $hold_slack < 5} {
     set before [cell_states]
+    set edited_nets {}
     foreach inst $locked {
         set_dont_touch [get_cells [$inst getName]]
     }
@@ -338,7 +402,7 @@ if {$setup_slack < 0 || $hold_slack < 5} {
     unset_dont_use $slvt_cells
     set_dont_use $dont_use_cells
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 8
     set relocked {}
