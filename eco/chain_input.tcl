@@ -295,7 +295,7 @@ dict for {bit register} $out_registers {
     set sum_net [$data_pin getNet]
     set word_n_net [[[dict get $word_registers $bit] findITerm QN] getNet]
     set word_cell [new_cell INVx1_ASAP7_75t_L eco_chain_word_$bit]
-    set word_net [odb::dbNet_create $block eco_chain_word_$bit]
+    set word_net [odb::dbNet_create $block eco_chain_word_${bit}_net]
     [$word_cell findITerm A] connect $word_n_net
     [$word_cell findITerm Y] connect $word_net
     dict set edited_nets [$word_n_net getName] $word_n_net
