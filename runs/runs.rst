@@ -90,3 +90,12 @@ macros' typical-only views and is an estimate.
      - 0
      - 47,392 cells, 6,335
      - :doc:`closure`
+   * - release 1.0, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - GDS, whole signoff, release
+     - +18.9
+     - 0
+     - +10.0 ps (FF)
+     - none
+     - 0
+     - 47,392 cells, 6,335
+     - :doc:`release_1_0`

@@ -4,41 +4,42 @@
 
 ![Floorplan of amxeq_slice: units, SRAM macros and pins](runs/floorplan.png)
 
-The routed layout is in `runs/layout.png`. Both pictures come from clean build 4 (below).
+The routed layout is in `runs/layout.png`, from the release 1.0 run. The release run drew the same floorplan file as clean build 4.
 
 ## Status
 
-**Signed off.** One `make signoff` on a clean checkout (clean build 4) gave `SIGNOFF PASS` (27 checks passed) and every own check passed. Its stages were built from commit 7374e65; the run's last steps (final timing, the recorded sign-off run and the own checks) ran at commit d8b1e6c, which changed only the make targets around them, so every stage kept its recorded input hashes. Release 1.0 is not declared yet (see Release).
+**Release 1.0 is signed off.** `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit b20f1cc, with an empty build folder and 8 threads, gave `SIGNOFF PASS` (28 checks passed, the record check among them) and every own script passed (`runs/release_1_0.rst`). Release 1.1, the chain input ECO on the release 1.0 database, is built by the same `make signoff` and is not signed off yet (see Release).
 
 ## Targets and results
 
-All figures are from clean build 4 (`runs/closure.rst`). Figures that pass through an SRAM rest on the macros' typical-only timing views and are estimates, as are the power and IR drop figures.
+All figures are from the release 1.0 run (`runs/release_1_0.rst`). Figures that pass through an SRAM rest on the macros' typical-only timing views and are estimates, as are the power and IR drop figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, `func` at SS, TT, FF | at least 0 (+10 ps aimed at SS) | +18.2, +121.7, +169.4 ps, TNS 0 | signoff, clean build 4 |
-| Setup slack, `shift` at SS, TT, FF | at least 0 | +5,785, +6,051, +6,203 ps | signoff, clean build 4 |
-| Hold slack, `func` and `shift` at SS, TT, FF | at least 0 (+5 ps aimed) | +25.9, +17.6, +10.0 ps, TNS 0 | signoff, clean build 4 |
-| Clock-pin slew at TT | at most 60 ps | 37.3 ps | signoff, clean build 4 |
+| Setup slack, `func` at SS, TT, FF | at least 0 (+10 ps aimed at SS) | +18.9, +121.6, +168.8 ps, TNS 0 | signoff, release 1.0 |
+| Setup slack, `shift` at SS, TT, FF | at least 0 | +5,786, +6,051, +6,203 ps | signoff, release 1.0 |
+| Hold slack, `func` and `shift` at SS, TT, FF | at least 0 (+5 ps aimed) | +25.9, +17.6, +10.0 ps, TNS 0 | signoff, release 1.0 |
+| Clock-pin slew at TT | at most 60 ps | 37.3 ps | signoff, release 1.0 |
 | Window to DAC samples | at most 7 cycles | 6 | bench, workload |
 | Gradient chain, in to out | at most 3 cycles | 2 | bench, workload |
 | Throughput | 4 samples per cycle | 4.00 | bench, workload |
 | Skew among unscheduled sinks | at most 80 ps | 51.9 ps SS, 52.1 ps FF | `scripts/check_clocks.tcl` |
 | Insertion delay of every sink | at most 350 ps | 321.4 ps SS, 217.9 ps FF | `scripts/check_clocks.tcl` |
-| Scheduled offset per sink | at most 100 ps | 49.2 ps | `scripts/check_clocks.tcl` |
+| Scheduled offset per sink | at most 100 ps | 49.3 ps | `scripts/check_clocks.tcl` |
 | As-routed offset against plan | within 15 ps | within 5.0 ps SS, 3.9 ps FF | `scripts/check_clocks.tcl` |
 | Hold buffers | at most 10% of standard-cell area | 3.96% | `scripts/check_cells.tcl` |
 | SLVT cells | at most 25% | 5.25% | `scripts/check_cells.tcl` |
 | Starting utilization | 54% | 54.01% | `scripts/check_cells.tcl`, floorplan check |
+| Placed cells | at most 100,000 (the specification's ceiling, twice the estimate of 50,000) | 47,392 | signoff size |
 | Die area | at most 40,000 um2 | 39,999 um2 | signoff goals |
 | Signal layers | M1 to M7 | M7 top | signoff routing |
-| Static IR drop per rail | 3% | 1.91% at SS (12.0 mV), 1.59% at FF (12.3 mV) | signoff, SS in the whole run, FF in a run of its own |
-| DRC and LVS | no error class beyond a stock ASAP7 block | 0 violations, 0 router markers, LVS clean | signoff, clean build 4 |
+| Static IR drop per rail | 3% | 1.91% at SS (12.0 mV), 1.59% at FF (12.2 mV) | signoff, SS in the whole run, FF in a run of its own |
+| DRC and LVS | no error class beyond a stock ASAP7 block | 0 violations, 0 router markers, LVS clean | signoff, release 1.0 |
 | Scan shift through 8 chains | every chain | 128 bits through each, 0 wrong | `scripts/scan_shift.sh` |
 | No unknown control output after reset | none | pass | `scripts/fourstate.sh` |
 | Hand-off views against the layout | LEF pins, Liberty arcs within 1% or 0.5 ps | 420 pins, every arc within 0.01 ps | `scripts/check_views.tcl` |
 
-The flow's own final timing (`make final-timing`, one session for each mode and corner) reads the same worst setup and hold as `signoff` to within 0.04 ps in all 12 cases (`runs/flow_timing.rst`).
+The flow's own final timing (`make final-timing`, one session for each mode and corner) reads the same worst setup and hold as `signoff` to within 0.1 ps in all 12 cases in the release 1.0 run (0.04 ps in clean build 4, `runs/flow_timing.rst`). `make worst-paths RUN=...` writes the three worst paths of each mode, corner and check to `runs/worst_paths.txt`, which now holds those of the release 1.0 run.
 
 The skew schedule, with each offset's path, reason, planned and as-routed values, is in `doc/skew_schedule.rst`; the hand-off to the lane, with the lane composition, is in `doc/integration.rst`.
 
@@ -70,7 +71,11 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Release
 
-Release 1.0 is not declared yet. Its run, `make signoff SIGNOFF_FLAGS=--release` at commit 5b6d1f1 on the stages of clean build 4, was started but had not finished when the work stopped, so no release verdict exists.
+Release 1.0 is commit b20f1cc. Its run, `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder, took 1 h 54 min and ended `SIGNOFF PASS amxeq_slice: 28 passed`, with every own script passing. `make signoff RELEASE=1.0` signs off the release 1.0 database with `signoff/amxeq_slice.toml` at any later commit, since the release 1.0 RTL and flow scripts stay as they are.
+
+Every stage up to the clock tree came out byte for byte as in clean build 4. The multi-threaded detailed router does not repeat exactly, so the routed wires, setup (+0.7 ps at SS) and the views' arcs (up to 0.08 ps) moved slightly, inside the record's bars (`runs/release_1_0.rst`).
+
+Release 1.1 registers the chain input at its pins (`eco/`, `signoff/amxeq_slice_eco.toml`). It is not signed off yet.
 
 ## Closed and open
 
@@ -85,8 +90,7 @@ Closed:
 
 Open:
 
-- the locked `cells` of 100,000 is twice the planned 50,000, so `signoff` size allows three times the plan; the placed count is held near 50,000 by the choice of `TAPS`
-- the chain input of a slice needs 518 ps inside it at SS, more than the 320 ps that the upstream slice's output budget leaves; the lane pair closes with +170 ps only because the upstream clock-to-output is 189 ps (`doc/integration.rst`)
+- in release 1.0 the chain input of a slice needs 518.3 ps inside it at SS, more than the 320 ps that the upstream slice's output budget leaves; the lane pair closes with +170 ps only because the upstream clock-to-output is 189 ps (`doc/integration.rst`). Release 1.1, the chain input ECO (`eco/grad_chain.patch`, `eco/chain_input.tcl`), addresses it and is not signed off yet
 - the 30 ps skew between neighbouring slices is our proposal and waits for the lane owner
 - hold at FF keeps +10.0 ps in the block, and flat timing in the lane reads 4 to 6 ps worse
 - the scan-shift simulation uses zero-delay models; shift-path skew is left to STA
