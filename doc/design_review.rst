@@ -381,3 +381,21 @@ changed the RTL.
      - None needed: the interface specification requires resets of at
        least 40 ns (about 44 core cycles).
      - ``formal/mutant21.sby`` with one-step resets fails (negative control)
+   * - 36
+     - A slice's chain input needs its data 518.3 ps before the next mean
+       ``core_clk`` edge at SS, 198.3 ps more than the 320 ps that the
+       upstream slice's output budget leaves. ``chain_in_valid`` chooses
+       the addend in the cycle that it arrives, through an inverter, an
+       AOI211, a NAND2, a buffer and one AOI21 for each of the 27 addend
+       registers. The lane pair closes only because the upstream
+       clock-to-output is 189.1 ps.
+     - serious
+     - Release 1.1, a functional ECO on the release 1.0 database
+       (``eco/grad_chain.patch``, ``eco/chain_input.tcl``). The addend is
+       chosen from registered state, and the registered ``in_valid``
+       chooses at the output registers between the sum and the incoming
+       word. The ports see the same values in every cycle, given the
+       interface's minimum reset.
+     - ``formal/chain_eco.sby`` (k-induction; a one-cycle reset fails as
+       expected), the testbench's 12 runs on the patched copy,
+       ``scripts/lane_compose.tcl`` with ``LANE_SPLIT=1``

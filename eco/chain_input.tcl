@@ -324,10 +324,41 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# NEW NETS
+# The valid, the reset and the words cross the block to the output registers, so their nets get
+# buffers where slew or capacitance needs them. Released cells and nets are marked dont-touch, so
+# that only the patch is buffered or sized.
+set touch_marked {}
+foreach inst $locked {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend touch_marked $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![string match eco_chain_* [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend touch_marked $net
+    }
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+foreach object $touch_marked {
+    $object setDoNotTouch 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added
+    }
+}
+puts "cells added with buffering: $added"
 
 # ROUTING
 # Every net on a new, moved or resized cell loses its detailed wires and is routed again.
@@ -376,53 +407,9 @@ proc extract {} {
 }
 
 route_changed $before
-extract
-chain_report chain_after.rpt
-
-# TIMING AFTER THE PATCH
-# Released cells keep their size, so a miss here is mended by new cells only: sizing of the patch
-# for setup in the functional mode, hold buffers with scan_en free.
-set_case_analysis 0 [get_ports scan_en]
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-unset_case_analysis [get_ports scan_en]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "after the patch: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out_dir/worst_setup.rpt
-unset_case_analysis [get_ports scan_en]
-report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out_dir/worst_hold.rpt
-if {$setup_slack < 10 || $hold_slack < 5} {
-    set before [cell_states]
-    set edited_nets {}
-    foreach inst $locked {
-        set_dont_touch [get_cells [$inst getName]]
-    }
-    remove_fillers
-    global_route -start_incremental
-    unset_dont_use $slvt_cells
-    set_dont_use $dont_use_cells
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 8
-    set relocked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend relocked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $relocked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach inst $locked {
-        unset_dont_touch [get_cells [$inst getName]]
-    }
-    route_changed $before
-}
 
 # FILL
+# The database is written ahead of extraction, which drops the router's patches.
 set fill_masters {}
 foreach vt {R L SL} {
     foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -432,5 +419,22 @@ foreach vt {R L SL} {
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-
 write_db $out_dir/chain_eco.odb
+
+# TIMING AFTER THE PATCH
+# Released cells keep their size and place, so a miss here stops the stage rather than being
+# repaired on the patch.
+extract
+chain_report chain_after.rpt
+set_case_analysis 0 [get_ports scan_en]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out_dir/worst_setup.rpt
+unset_case_analysis [get_ports scan_en]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out_dir/worst_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical.rpt
+puts [format "after the patch: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack < 10 || $hold_slack < 5} {
+    file delete $out_dir/chain_eco.odb
+    error [format "the patch leaves setup %.1f ps and hold %.1f ps, short of +10 and +5" $setup_slack $hold_slack]
+}
