@@ -9,11 +9,13 @@ These notes give what the lane must do for that, and what the slice assumes
 at its edges. Ports and registers are specified in the interface
 specification.
 
-Every measured figure below comes from clean build 4 (make signoff on a
-clean checkout, commit d8b1e6c). Timing, power and drop come from its
-sign-off runs, and the arrivals and lane figures from the hand-off views of
-its ECO database (``build/eco_final``), checked by
+The slice is handed off as release 1.1, the chain input ECO on the release
+1.0 database (``build/chain_final``). The lane composition below comes from
+the release 1.1 run's hand-off views, checked by
 ``scripts/check_views.tcl`` and composed by ``scripts/lane_compose.tcl``.
+The other measured figures come from clean build 4 (make signoff on a clean
+checkout, commit d8b1e6c). The ECO kept the ports, pins, clock tree and
+every placed cell, and moved those figures by about 1 ps.
 
 Lane-wide rules
 ---------------
@@ -179,7 +181,7 @@ get exactly the outside share, counted from the mean arrival in the
 arrival table. Setup is timed with the SS view and hold with the FF view,
 each in a session of its own.
 
-.. list-table:: Lane composition on the views of clean build 4
+.. list-table:: Lane composition on the views of release 1.1 (release 1.0 in brackets)
    :header-rows: 1
 
    * - Path
@@ -187,40 +189,46 @@ each in a session of its own.
      - Slack
    * - chain, west to east, 30 ps skew
      - setup SS
-     - +170.2 ps
+     - +420.6 ps (+170.2)
    * - chain, west to east, 30 ps skew
      - hold FF
-     - +39.3 ps
+     - +39.4 ps (+39.3)
    * - north ``win_*`` at 410 ps
      - setup SS
-     - +73.1 ps
+     - +72.1 ps (+73.1)
    * - north ``gtot_*`` at 500 ps
      - setup SS
-     - +90.5 ps
+     - +90.3 ps (+90.5)
    * - south ``dac_*`` at 365 ps
      - setup SS
-     - +215.8 ps
+     - +216.1 ps (+215.8)
    * - north ``win_*`` at 0 ps
      - hold FF
-     - +27.9 ps
+     - +27.3 ps (+27.9)
    * - north ``gtot_*`` at 0 ps
      - hold FF
-     - +33.2 ps
+     - +32.7 ps (+33.2)
    * - south ``dac_*`` at 0 ps
      - hold FF
-     - +55.6 ps
+     - +55.3 ps (+55.6)
 
 The two chain budgets fit the period with room. Together with the 30 ps
 skew and 27.4 ps of uncertainty, 320 + 320 ps leave 216.9 ps of the
-914.3 ps. The slices do not split the chain as the budgets do, though. The
-west slice's ``chain_out`` is valid 189.1 ps after its mean arrival,
-130.9 ps inside the east slice's 320 ps input budget. The east slice's
-``chain_in`` needs its data 518.3 ps before its next mean edge, 198.3 ps more
-than the west slice's output budget leaves to it. The chain input is the
-slice's worst setup path (+18.2 ps at SS, ``chain_in_valid`` into
-``u_chain.addend[4]``). Each slice's SDC holds each side only to its own
-567 ps, so the pair closes on the short output side, and the lane must keep
-timing the chain from the views after every change to either end.
+914.3 ps. Each side also keeps within its own share, which
+``lane_compose.tcl`` judges with ``LANE_SPLIT=1``. The west slice's
+``chain_out`` is valid 201.8 ps after its mean arrival, 118.2 ps inside the
+east slice's 320 ps input budget, and the east slice's ``chain_in`` needs its
+data 259.5 ps before its next mean edge, 60.5 ps inside the west slice's
+output budget. The lane can therefore budget the two sides of the abutment
+separately.
+
+In release 1.0 the chain input needed 518.3 ps, 198.3 ps more than the
+output budget leaves, because ``chain_in_valid`` chose the addend through
+five gates ahead of the addend registers, and the pair closed only on the
+short output side (189.1 ps). Release 1.1 chooses the addend from
+registered state and lets the registered valid choose at the output
+registers, with the same values at every port in every cycle, given resets
+of at least two cycles (``formal/chain_eco.sby``).
 
 The chain needs no wire of its own, because the chain pins face each other
 across the abutment (see Pins and layers). The composition above therefore

@@ -21,6 +21,14 @@ macros' typical-only timing views with the corner derate of the SDC and are
 estimates. The reasons in the group table give the figures that led to each
 group when the schedule was planned, and these were not measured again.
 
+Release 1.1, the chain input ECO, keeps the tree's cells, places and sinks
+as they are (sign-off's frozen check). Its rerouting and the rebuilt release
+1.0 database move the as-built offsets by under 1 ps: ``sram_early`` -47.0 ps
+at SS and -41.5 ps at FF, the accumulator groups +24.3 to +33.7 ps at SS and
++2.5 to +6.3 ps at FF, the largest single sink 49.8 ps, and the reference
+259.0 ps at SS and 174.9 ps at FF (``make skew-report`` in the release 1.1
+run). The tables below keep the figures of clean build 4.
+
 Groups
 ------
 

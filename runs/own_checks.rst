@@ -132,6 +132,22 @@ of ``cfg_regs``.
      unknown after reset: s_axi_bvalid is x at cycle 45
      FOURSTATE FAIL: 240 unknown control output samples
 
+Split chain budget and worst paths
+----------------------------------
+
+``scripts/lane_compose.tcl`` with ``LANE_SPLIT=1`` judges each side of the
+chain against the other side's 320 ps budget. On the hand-off views of
+clean build 4 (the release 1.0 design) it fails, as it must, and on the
+release 1.1 views it passes (259.5 ps)::
+
+   LANE_SPLIT=1 VIEWS_DIR=<clean build 4>/build/handoff sta ... scripts/lane_compose.tcl
+     setup  ss  east input requirement before its mean arrival   518.3   320.0   -198.3   MISS
+     lane_compose: FAIL (1 missed)
+
+``scripts/worst_paths.py`` stops on a folder without the final timing
+reports (``FileNotFoundError`` on ``timing_func_ss_setup.rpt``, exit 1),
+and on a report that holds no path.
+
 What failed or went unchecked
 -----------------------------
 

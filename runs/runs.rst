@@ -99,3 +99,12 @@ macros' typical-only views and is an estimate.
      - 0
      - 47,392 cells, 6,335
      - :doc:`release_1_0`
+   * - release 1.1, chain input ECO, ``make signoff`` from a clean checkout (recorded)
+     - GDS, whole signoff on the ECO configuration
+     - +18.8
+     - 0
+     - +10.0 ps (FF)
+     - none
+     - 0
+     - 47,528 cells, 6,351
+     - :doc:`release_1_1`

@@ -16,3 +16,20 @@ amxeq_slice,setup_slack_ns,0.018218
 amxeq_slice,synth_cells,37907
 amxeq_slice,timed_endpoints,22438
 amxeq_slice,wire_length_um,382894
+amxeq_slice_eco,bench_chain_latency_cycles,2
+amxeq_slice_eco,bench_lms_block_cycles,24586
+amxeq_slice_eco,bench_samples_per_cycle,4
+amxeq_slice_eco,bench_window_latency_cycles,6
+amxeq_slice_eco,cell_area_um2,6351.21
+amxeq_slice_eco,core_area_um2,38214.8
+amxeq_slice_eco,die_area_um2,39999.4
+amxeq_slice_eco,excepted_endpoints,154
+amxeq_slice_eco,exceptions,22
+amxeq_slice_eco,hold_slack_ns,0.009999
+amxeq_slice_eco,max_delays_ns,10.9143
+amxeq_slice_eco,period_ns,0.914286
+amxeq_slice_eco,power_mw,144.034
+amxeq_slice_eco,setup_slack_ns,0.018843
+amxeq_slice_eco,synth_cells,39211
+amxeq_slice_eco,timed_endpoints,22438
+amxeq_slice_eco,wire_length_um,388094

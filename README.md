@@ -1,45 +1,48 @@
 # amxeq_slice
 
-`amxeq_slice` is one slice of an AMUX-DAC recombination corrector in a coherent optical-transmitter DSP. It corrects four samples per cycle at 1.09375 GHz with a 2x2 MIMO FIR and trains its coefficients by block LMS, summing the gradients along a lane of 32 slices. It is built in ASAP7 at `TAPS` = 6 with 47,392 placed standard cells and 17 SRAM macros on a 149.04 x 268.38 um die, with a scheduled clock skew on its SRAM and accumulator paths, in two modes (`func`, scan `shift`) at SS, TT and FF.
+`amxeq_slice` is one slice of an AMUX-DAC recombination corrector in a coherent optical-transmitter DSP. It corrects four samples per cycle at 1.09375 GHz with a 2x2 MIMO FIR and trains its coefficients by block LMS, summing the gradients along a lane of 32 slices. It is built in ASAP7 at `TAPS` = 6 with 47,528 placed standard cells (release 1.1) and 17 SRAM macros on a 149.04 x 268.38 um die, with a scheduled clock skew on its SRAM and accumulator paths, in two modes (`func`, scan `shift`) at SS, TT and FF.
 
 ![Floorplan of amxeq_slice: units, SRAM macros and pins](runs/floorplan.png)
 
-The routed layout is in `runs/layout.png`, from the release 1.0 run. The release run drew the same floorplan file as clean build 4.
+The routed layout is in `runs/layout.png`, from the release 1.1 run. The release 1.0 and 1.1 runs drew the same floorplan file as clean build 4.
 
 ## Status
 
-**Release 1.0 is signed off.** `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit b20f1cc, with an empty build folder and 8 threads, gave `SIGNOFF PASS` (28 checks passed, the record check among them) and every own script passed (`runs/release_1_0.rst`). Release 1.1, the chain input ECO on the release 1.0 database, is built by the same `make signoff` and is not signed off yet (see Release).
+**Release 1.1 is signed off.** One `make signoff` on a clean clone with an empty build folder and 8 threads rebuilt release 1.0, applied the chain input ECO to its routed database and gave `SIGNOFF PASS amxeq_slice_eco: 28 passed` on the ECO configuration, with every own script passing (`runs/release_1_1.rst`). Release 1.0 was signed off before it with `SIGNOFF_FLAGS=--release` (`runs/release_1_0.rst`). Release 1.1 has not had a run with the release bars (see Release).
 
 ## Targets and results
 
-All figures are from the release 1.0 run (`runs/release_1_0.rst`). Figures that pass through an SRAM rest on the macros' typical-only timing views and are estimates, as are the power and IR drop figures.
+All figures are from the release 1.1 run (`runs/release_1_1.rst`), on the ECO database; release 1.0's are in its own record. Figures that pass through an SRAM rest on the macros' typical-only timing views and are estimates, as are the power and IR drop figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, `func` at SS, TT, FF | at least 0 (+10 ps aimed at SS) | +18.9, +121.6, +168.8 ps, TNS 0 | signoff, release 1.0 |
-| Setup slack, `shift` at SS, TT, FF | at least 0 | +5,786, +6,051, +6,203 ps | signoff, release 1.0 |
-| Hold slack, `func` and `shift` at SS, TT, FF | at least 0 (+5 ps aimed) | +25.9, +17.6, +10.0 ps, TNS 0 | signoff, release 1.0 |
-| Clock-pin slew at TT | at most 60 ps | 37.3 ps | signoff, release 1.0 |
+| Setup slack, `func` at SS, TT, FF | at least 0 (+10 ps aimed at SS) | +18.8, +120.7, +168.8 ps, TNS 0 | signoff, release 1.1 |
+| Setup slack, `shift` at SS, TT, FF | at least 0 | +5,776, +6,042, +6,195 ps | signoff, release 1.1 |
+| Hold slack, `func` and `shift` at SS, TT, FF | at least 0 (+5 ps aimed) | +26.5, +18.5, +10.0 ps, TNS 0 | signoff, release 1.1 |
+| Clock-pin slew at TT | at most 60 ps | 37.3 ps | signoff, release 1.1 |
 | Window to DAC samples | at most 7 cycles | 6 | bench, workload |
 | Gradient chain, in to out | at most 3 cycles | 2 | bench, workload |
 | Throughput | 4 samples per cycle | 4.00 | bench, workload |
-| Skew among unscheduled sinks | at most 80 ps | 51.9 ps SS, 52.1 ps FF | `scripts/check_clocks.tcl` |
-| Insertion delay of every sink | at most 350 ps | 321.4 ps SS, 217.9 ps FF | `scripts/check_clocks.tcl` |
-| Scheduled offset per sink | at most 100 ps | 49.3 ps | `scripts/check_clocks.tcl` |
-| As-routed offset against plan | within 15 ps | within 5.0 ps SS, 3.9 ps FF | `scripts/check_clocks.tcl` |
-| Hold buffers | at most 10% of standard-cell area | 3.96% | `scripts/check_cells.tcl` |
-| SLVT cells | at most 25% | 5.25% | `scripts/check_cells.tcl` |
+| Skew among unscheduled sinks | at most 80 ps | 51.7 ps SS, 53.4 ps FF | `scripts/check_clocks.tcl` |
+| Insertion delay of every sink | at most 350 ps | 321.4 ps SS, 219.2 ps FF | `scripts/check_clocks.tcl` |
+| Scheduled offset per sink | at most 100 ps | 49.8 ps | `scripts/check_clocks.tcl` |
+| As-routed offset against plan | within 15 ps | within 5.7 ps SS, 4.5 ps FF | `scripts/check_clocks.tcl` |
+| Hold buffers | at most 10% of standard-cell area | 3.95% | `scripts/check_cells.tcl` |
+| SLVT cells | at most 25% | 5.23% | `scripts/check_cells.tcl` |
 | Starting utilization | 54% | 54.01% | `scripts/check_cells.tcl`, floorplan check |
-| Placed cells | at most 100,000 (the specification's ceiling, twice the estimate of 50,000) | 47,392 | signoff size |
+| Placed cells | at most 100,000 (the specification's ceiling, twice the estimate of 50,000) | 47,528 | signoff size |
 | Die area | at most 40,000 um2 | 39,999 um2 | signoff goals |
 | Signal layers | M1 to M7 | M7 top | signoff routing |
-| Static IR drop per rail | 3% | 1.91% at SS (12.0 mV), 1.59% at FF (12.2 mV) | signoff, SS in the whole run, FF in a run of its own |
-| DRC and LVS | no error class beyond a stock ASAP7 block | 0 violations, 0 router markers, LVS clean | signoff, release 1.0 |
+| Static IR drop per rail | 3% | 1.91% at SS (12.0 mV), 1.59% at FF (12.3 mV) | signoff, SS in the whole run, FF in a run of its own |
+| DRC and LVS | no error class beyond a stock ASAP7 block | 0 violations, 0 router markers, LVS clean | signoff, release 1.1 |
 | Scan shift through 8 chains | every chain | 128 bits through each, 0 wrong | `scripts/scan_shift.sh` |
 | No unknown control output after reset | none | pass | `scripts/fourstate.sh` |
 | Hand-off views against the layout | LEF pins, Liberty arcs within 1% or 0.5 ps | 420 pins, every arc within 0.01 ps | `scripts/check_views.tcl` |
+| Chain input needs its data before the mean edge at SS | at most 320 ps (the upstream output budget) | 259.5 ps (518.3 ps in release 1.0) | `scripts/lane_compose.tcl` with `LANE_SPLIT=1` |
+| Chain output valid after the mean arrival at SS | at most 320 ps | 201.8 ps | `scripts/lane_compose.tcl` with `LANE_SPLIT=1` |
+| Changes against the release 1.0 database | ports, pins, pin order, outline, clock tree and placement kept | 136 cells added, 0 removed, resized or moved, 224 nets rerouted | signoff frozen |
 
-The flow's own final timing (`make final-timing`, one session for each mode and corner) reads the same worst setup and hold as `signoff` to within 0.1 ps in all 12 cases in the release 1.0 run (0.04 ps in clean build 4, `runs/flow_timing.rst`). `make worst-paths RUN=...` writes the three worst paths of each mode, corner and check to `runs/worst_paths.txt`, which now holds those of the release 1.0 run.
+The flow's own final timing (`make final-timing`, one session for each mode and corner) reads the same worst setup and hold as `signoff` to within 0.1 ps in all 12 cases in the release 1.0 and 1.1 runs (0.04 ps in clean build 4, `runs/flow_timing.rst`). `make worst-paths RUN=...` writes the three worst paths of each mode, corner and check to `runs/worst_paths.txt`, which now holds those of the release 1.1 run.
 
 The skew schedule, with each offset's path, reason, planned and as-routed values, is in `doc/skew_schedule.rst`; the hand-off to the lane, with the lane composition, is in `doc/integration.rst`.
 
@@ -49,13 +52,13 @@ The skew schedule, with each offset's path, reason, planned and as-routed values
 .ci/run
 ```
 
-is the test command, and what CI runs (`make ci`, about 10 minutes on 8 threads): the generated vectors against their generator, the four-state reset simulation, the SBY proof that mutant 21 is equivalent under the clock relation, `signoff run signoff/amxeq_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan and scan check, then `signoff run --early` on the placed database. The last line counts the steps that passed and failed.
+is the test command, and what CI runs (`make ci`, about 10 minutes on 8 threads): the generated vectors against their generator, the four-state reset simulation, the SBY proofs (mutant 21 equivalent under the clock relation; the patched `grad_chain` equivalent to the released one, and its one-cycle-reset variant failing as it must), `make eco-rtl` and `signoff run signoff/amxeq_slice_eco.toml --only lock,design,bench,mutants,coverage` on the patched RTL, the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan and scan check, then `signoff run signoff/amxeq_slice.toml --early` on the placed database. The last line counts the steps that passed and failed.
 
 ```
 make signoff
 ```
 
-rebuilds the whole flow from a clean checkout to GDS, including the ECO on the routed database, and the hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at both corners, SDC by mode, collected in `build/handoff` with the skew schedule). It then runs the flow's final timing, the whole `signoff run` (recording its figures in `runs/signoff.csv`), a second power and IR run at FF, the own checks (`scripts/check_clocks.tcl`, `scripts/check_cells.tcl`, `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl`, `scripts/fourstate.sh`), the skew report, the view checks and the lane composition (`scripts/check_views.tcl`, `scripts/lane_compose.tcl`), and writes the pictures and the port-register table. Clean build 4 took about two hours on 8 threads. `make signoff SIGNOFF_FLAGS=--release` applies the release bars against the recorded figures. Build output goes under `build/`.
+rebuilds release 1.0 from a clean checkout to GDS, including its timing ECO on the routed database, then applies the chain input ECO of release 1.1 (`eco/`: the RTL patch, synthesized in a copy for the equivalence check, and `eco/chain_input.tcl` on the routed database), and writes the hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at both corners, SDC by mode, collected in `build/handoff` with the skew schedule). It then runs the flow's final timing, the whole `signoff run signoff/amxeq_slice_eco.toml` (recording its figures in `runs/signoff.csv`), a second power and IR run at FF, the own checks (`scripts/check_clocks.tcl`, `scripts/check_cells.tcl`, `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl`, `scripts/fourstate.sh`), the skew report, the view checks and the lane composition (`scripts/check_views.tcl`, `scripts/lane_compose.tcl`), and writes the pictures and the port-register table. The release 1.1 run took 2 h 37 min on 8 threads. `make signoff SIGNOFF_FLAGS=--release` applies the release bars against the recorded figures, and `RELEASE=1.0` signs off the release 1.0 database with `signoff/amxeq_slice.toml` instead. Build output goes under `build/`.
 
 ## Tools
 
@@ -75,22 +78,24 @@ Release 1.0 is commit b20f1cc. Its run, `make signoff NUM_THREADS=8 SIGNOFF_FLAG
 
 Every stage up to the clock tree came out byte for byte as in clean build 4. The multi-threaded detailed router does not repeat exactly, so the routed wires, setup (+0.7 ps at SS) and the views' arcs (up to 0.08 ps) moved slightly, inside the record's bars (`runs/release_1_0.rst`).
 
-Release 1.1 registers the chain input at its pins (`eco/`, `signoff/amxeq_slice_eco.toml`). It is not signed off yet.
+Release 1.1 is the chain input ECO on the release 1.0 database, built by commit 02372e8. Its run, `make signoff NUM_THREADS=8` on a clean clone with an empty build folder (taken at be4c725 and brought to 02372e8 before the ECO stage ran; the commits between changed only `eco/chain_input.tcl` and documents), took 2 h 37 min and ended `SIGNOFF PASS amxeq_slice_eco: 28 passed` with every own script passing, and recorded its figures. The chain input now needs its data 259.5 ps before the mean edge at SS, against 518.3 ps in release 1.0 and the 320 ps budget. The ports see the same values in every cycle as in release 1.0, given resets of at least two cycles (`formal/chain_eco.sby`, k-induction). No run with the release bars (`SIGNOFF_FLAGS=--release`) has been made on release 1.1.
 
 ## Closed and open
 
-RTL freeze: the RTL is frozen from commit c127de1 on, and closure changed no RTL.
+RTL freeze: the RTL in `rtl/` is frozen from commit c127de1 on, and closure changed no RTL. Release 1.1 changes `grad_chain` only through `eco/grad_chain.patch`, applied to a copy.
 
 Closed:
 
-- specification, interface specification, integration notes, the design review table (35 rows, the closure findings included) and the skew schedule (`doc/`)
+- specification, interface specification, integration notes, the design review table (36 rows, the closure findings and the chain input ECO included) and the skew schedule (`doc/`)
 - RTL at `TAPS` = 6; testbench of 12 runs, 100% lines and branches, 29 of 30 and 20 of 20 mutants caught; the surviving mutant 21 (`coef_store.v:145`) is proved equivalent by `formal/mutant21.sby` (k-induction) while `cfg_clk` is `core_clk`/2 on aligned edges and resets last at least 4 core cycles
 - the closure findings (`runs/closure.rst`): chain and window inputs, flow timing against sign-off, registers on trunk nets, skew at FF, setup repair on false scan-enable paths, chain pins facing each other, hold margin
-- each own check seen to fail once on a bad input (`runs/own_checks.rst`)
+- each own check seen to fail once on a bad input (`runs/own_checks.rst`); the split chain budget of `scripts/lane_compose.tcl` (`LANE_SPLIT=1`) fails on the release 1.0 views (518.3 ps against 320)
+- the chain input (`runs/release_1_1.rst`): 259.5 ps against the 320 ps budget, lane chain setup +420.6 ps
 
 Open:
 
-- in release 1.0 the chain input of a slice needs 518.3 ps inside it at SS, more than the 320 ps that the upstream slice's output budget leaves; the lane pair closes with +170 ps only because the upstream clock-to-output is 189 ps (`doc/integration.rst`). Release 1.1, the chain input ECO (`eco/grad_chain.patch`, `eco/chain_input.tcl`), addresses it and is not signed off yet
+- release 1.1 has had no run with the release bars; the release 1.1 run recorded its figures instead
+- the routing stage does not repeat exactly at a fixed thread count (the detailed router), so rebuilt databases differ from the recorded ones by fractions of a picosecond
 - the 30 ps skew between neighbouring slices is our proposal and waits for the lane owner
 - hold at FF keeps +10.0 ps in the block, and flat timing in the lane reads 4 to 6 ps worse
 - the scan-shift simulation uses zero-delay models; shift-path skew is left to STA
