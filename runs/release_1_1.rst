@@ -99,7 +99,13 @@ stage ran on the inputs of 02372e8. The run took 2 h 37 min (16:19 to
    PASS  rtl          7 of 7 items passed
    SIGNOFF PASS amxeq_slice_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-The FF power and IR run, every own script, the skew report, the hand-off
+A second run, ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` in
+the same clone at commit 563b7a8 (which holds the recorded figures), found
+every stage's inputs unchanged and reran the final timing, sign-off and own
+scripts in 34 minutes. It ended ``SIGNOFF PASS amxeq_slice_eco: 29 passed``
+with ``record 19 of 19`` and the same twelve slacks.
+
+In both runs the FF power and IR run, every own script, the skew report, the hand-off
 views with ``check_views.tcl``, ``lane_compose.tcl`` with ``LANE_SPLIT=1``
 and the pictures passed too.
 

@@ -8,7 +8,7 @@ The routed layout is in `runs/layout.png`, from the release 1.1 run. The release
 
 ## Status
 
-**Release 1.1 is signed off.** One `make signoff` on a clean clone with an empty build folder and 8 threads rebuilt release 1.0, applied the chain input ECO to its routed database and gave `SIGNOFF PASS amxeq_slice_eco: 28 passed` on the ECO configuration, with every own script passing (`runs/release_1_1.rst`). Release 1.0 was signed off before it with `SIGNOFF_FLAGS=--release` (`runs/release_1_0.rst`). Release 1.1 has not had a run with the release bars (see Release).
+**Release 1.1 is signed off.** One `make signoff` on a clean clone with an empty build folder and 8 threads rebuilt release 1.0, applied the chain input ECO to its routed database and gave `SIGNOFF PASS amxeq_slice_eco: 28 passed` on the ECO configuration, with every own script passing (`runs/release_1_1.rst`). Release 1.0 was signed off before it with `SIGNOFF_FLAGS=--release` (`runs/release_1_0.rst`). A second run with the release bars (`SIGNOFF_FLAGS=--release`) at commit 563b7a8 passed too, 29 checks with the record check (see Release).
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ Release 1.0 is commit b20f1cc. Its run, `make signoff NUM_THREADS=8 SIGNOFF_FLAG
 
 Every stage up to the clock tree came out byte for byte as in clean build 4. The multi-threaded detailed router does not repeat exactly, so the routed wires, setup (+0.7 ps at SS) and the views' arcs (up to 0.08 ps) moved slightly, inside the record's bars (`runs/release_1_0.rst`).
 
-Release 1.1 is the chain input ECO on the release 1.0 database, built by commit 02372e8. Its run, `make signoff NUM_THREADS=8` on a clean clone with an empty build folder (taken at be4c725 and brought to 02372e8 before the ECO stage ran; the commits between changed only `eco/chain_input.tcl` and documents), took 2 h 37 min and ended `SIGNOFF PASS amxeq_slice_eco: 28 passed` with every own script passing, and recorded its figures. The chain input now needs its data 259.5 ps before the mean edge at SS, against 518.3 ps in release 1.0 and the 320 ps budget. The ports see the same values in every cycle as in release 1.0, given resets of at least two cycles (`formal/chain_eco.sby`, k-induction). No run with the release bars (`SIGNOFF_FLAGS=--release`) has been made on release 1.1.
+Release 1.1 is the chain input ECO on the release 1.0 database, built by commit 02372e8. Its run, `make signoff NUM_THREADS=8` on a clean clone with an empty build folder (taken at be4c725 and brought to 02372e8 before the ECO stage ran; the commits between changed only `eco/chain_input.tcl` and documents), took 2 h 37 min and ended `SIGNOFF PASS amxeq_slice_eco: 28 passed` with every own script passing, and recorded its figures. The chain input now needs its data 259.5 ps before the mean edge at SS, against 518.3 ps in release 1.0 and the 320 ps budget. The ports see the same values in every cycle as in release 1.0, given resets of at least two cycles (`formal/chain_eco.sby`, k-induction). `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` then ran in the same clone at commit 563b7a8, which holds the recorded figures. Every stage kept its input hashes, so it reran the final timing, sign-off and own scripts (34 min), and ended `SIGNOFF PASS amxeq_slice_eco: 29 passed` (record 19 of 19), with every own script passing and the same twelve slacks.
 
 ## Closed and open
 
@@ -94,7 +94,7 @@ Closed:
 
 Open:
 
-- release 1.1 has had no run with the release bars; the release 1.1 run recorded its figures instead
+- the release-bar run of release 1.1 reused the stages of the recorded run in the same build folder rather than building again from an empty one
 - the routing stage does not repeat exactly at a fixed thread count (the detailed router), so rebuilt databases differ from the recorded ones by fractions of a picosecond
 - the 30 ps skew between neighbouring slices is our proposal and waits for the lane owner
 - hold at FF keeps +10.0 ps in the block, and flat timing in the lane reads 4 to 6 ps worse
