@@ -29,7 +29,10 @@ define stage
 	@mkdir -p $(BUILD_DIR)/$(1)
 	@hash=$$( { sha256sum $(3); echo "$(4)"; } | sha256sum | cut -d' ' -f1 ); \
 	record=$(BUILD_DIR)/$(1)/$(notdir $(2)).sha256; \
-	if [ -f $(2) ] && [ "$$hash" = "$$(cat $$record 2>/dev/null)" ]; then \
+	if [ -n "$(STAGE_KEYS)" ]; then \
+		sha256sum $(3) > /dev/null || exit 1; \
+		echo "$(1)/$(notdir $(2)) $$hash $$(cat $$record 2>/dev/null || echo none)" >> $(STAGE_KEYS); \
+	elif [ -f $(2) ] && [ "$$hash" = "$$(cat $$record 2>/dev/null)" ]; then \
 		echo "$(notdir $(2)): inputs unchanged"; \
 	else \
 		rm -f $$record; \
@@ -41,12 +44,24 @@ define stage
 	fi
 endef
 
+# STAGE KEYS
+# make stage-keys lists each release stage's key for the present sources beside the key that the
+# build folder recorded, and runs nothing. The folder must hold every stage's output.
+.PHONY: stage-keys
+stage-keys:
+	@rm -f $(BUILD_DIR)/stage_keys.txt
+	@$(MAKE) --no-print-directory STAGE_KEYS=$(abspath $(BUILD_DIR))/stage_keys.txt chain-eco > /dev/null
+	@awk '{ print $$0, ($$2 == $$3 ? "same" : "changed") }' $(BUILD_DIR)/stage_keys.txt
+	@awk '$$2 != $$3 { changed++ } END { print NR " stages, " changed + 0 " keys changed" }' $(BUILD_DIR)/stage_keys.txt
+
 # SYNTHESIS
+# ABC's target follows the release core period unless a clock grade gives CORE_PERIOD_PS.
 RTL = design.json $(wildcard rtl/*.v)
+SYNTH_PERIOD = $(if $(CORE_PERIOD_PS), CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 synth:
-	$(call stage,synth,$(BUILD_DIR)/synth/amxeq_slice.v,$(RTL) $(wildcard flow/synth*.tcl),TAPS=$(TAPS),\
-		yosys -c flow/synth.tcl > $(BUILD_DIR)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth/synth.log; exit 1; })
+	$(call stage,synth,$(BUILD_DIR)/synth/amxeq_slice.v,$(RTL) $(wildcard flow/synth*.tcl),TAPS=$(TAPS)$(SYNTH_PERIOD),\
+		$(SYNTH_PERIOD) yosys -c flow/synth.tcl > $(BUILD_DIR)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth/synth.log; exit 1; })
 
 # FLOORPLAN AND SCAN SWAP
 ifeq ($(NETLIST),$(BUILD_DIR)/synth/amxeq_slice.v)

@@ -24,14 +24,17 @@ if {$scan_free} {
     set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 }
-array set port_budget {
-    window  410
-    total   500
-    dac     365
-    chain   320
-    axi     820
-    monitor 2600
+if {![info exists func_budget]} {
+    array set func_budget {
+        window  410
+        total   500
+        dac     365
+        chain   320
+        axi     820
+        monitor 2600
+    }
 }
+array set port_budget [array get func_budget]
 source $sdc_dir/ports_core.tcl
 source $sdc_dir/ports_cfg.tcl
 source $sdc_dir/ports_mon.tcl

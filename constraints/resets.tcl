@@ -2,7 +2,7 @@
 # The reset ports are asynchronous and reach only the first stage of their own reset synchronizer while test_mode
 # is 0. Each port is referred to its own clock so that the endpoint counts as constrained in the flow, and the
 # bound of one core period without clock latency keeps the port wire short. Hold has no meaning for it.
-set reset_bound 914.286
+set reset_bound $clock_period(core_clk)
 
 # The flow keeps the hold check on these ports, since in test mode they drive the domain resets directly and are
 # timed in shift. Sign-off in func cuts it.

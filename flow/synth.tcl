@@ -52,7 +52,7 @@ close $constr
 # uncertainty (3%), flip-flop setup (about 28 ps) and clock-to-QN (about 70 ps) at SS.
 # Logic maps to LVT alone. Given RVT as well, ABC took RVT for nine gates in ten, since both have the same area,
 # and left four times the negative slack. Flip-flops, ties and port buffers stay RVT.
-set core_period_ps 914.286
+set core_period_ps [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 914.286}]
 set abc_target [expr {round(0.97 * $core_period_ps - 28 - 70)}]
 abc -liberty $lvt_lib -constr $constr_file -D $abc_target
 

@@ -7,14 +7,15 @@ set design amxeq_slice
 # LANE FIGURES IN PS
 # The neighbour skew is the proposal in the integration notes: the lane tree delivers core_clk to
 # two abutted slices within 30 ps of each other. It is applied in the worse direction for each check.
-set period 914.286
+# A clock grade gives its period and port budgets in LANE_PERIOD and LANE_BUDGETS.
+set period [expr {[info exists ::env(LANE_PERIOD)] ? $::env(LANE_PERIOD) : 914.286}]
 set setup_uncertainty [expr {0.03 * $period}]
 set hold_uncertainty 10.0
 set neighbour_skew [expr {[info exists ::env(LANE_SKEW)] ? $::env(LANE_SKEW) : 30.0}]
-set budget(chain) 320.0
-set budget(window) 410.0
-set budget(total) 500.0
-set budget(dac) 365.0
+array set budget {chain 320.0 window 410.0 total 500.0 dac 365.0}
+if {[info exists ::env(LANE_BUDGETS)]} {
+    array set budget $::env(LANE_BUDGETS)
+}
 set output_load 5.0
 
 # DRIVER
@@ -62,7 +63,7 @@ endmodule"
         }
     }
 
-    puts "lane pair from $views_dir, neighbour skew $neighbour_skew ps, abutted chain wire of zero length"
+    puts "lane pair from $views_dir, period $period ps, neighbour skew $neighbour_skew ps, abutted chain wire of zero length"
     puts [format "%-6s %-3s %-48s %-10s %-10s %-9s %s" check cnr item figure limit margin result]
     foreach row $rows {
         puts [format "%-6s %-3s %-48s %-10s %-10s %-9s %s" {*}$row]
@@ -157,7 +158,7 @@ report_checks -to [[$worst path] pin] -path_delay $side -format full_clock -digi
 
 if {$check eq "setup"} {
     set used [expr {2 * $budget(chain) + $neighbour_skew + $setup_uncertainty}]
-    judge "chain budgets 320 + 320 + skew + uncertainty" $used [format %.1f $period] [expr {$period - $used}]
+    judge "chain budgets [format %g $budget(chain)] + [format %g $budget(chain)] + skew + uncertainty" $used [format %.1f $period] [expr {$period - $used}]
 
     # Each side against what its neighbour's budget leaves it. The slices' own SDC only holds each
     # side to the period less the budget, so the split is judged only with LANE_SPLIT=1, which the

@@ -12,15 +12,6 @@ model = ["sim/fakeram7_256x32.v"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { flow_scan_free = "0" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # POWER
 # The feed points are where the lane grid's straps cross the block's M9 supply straps.
 

@@ -6,6 +6,17 @@ final = "build/eco_final"         # folder of the final database and GDS, after 
 power_sources = "signoff/power_sources.toml"
 power_corner = "SS"                # the drop is judged at SS here and at FF by a run with -D power_corner=FF
 
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { flow_scan_free = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/synth/amxeq_slice.v"
 odb = "$final/amxeq_slice.odb"

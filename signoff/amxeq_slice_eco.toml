@@ -6,6 +6,17 @@ final = "build/chain_final"       # folder of the database and GDS after the cha
 power_sources = "signoff/power_sources.toml"
 power_corner = "SS"                # the drop is judged at SS here and at FF by a run with -D power_corner=FF
 
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { flow_scan_free = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/eco_rtl/root/synth/amxeq_slice.v"
 odb = "$final/amxeq_slice.odb"
