@@ -31,7 +31,7 @@ define stage
 	record=$(BUILD_DIR)/$(1)/$(notdir $(2)).sha256; \
 	if [ -n "$(STAGE_KEYS)" ]; then \
 		sha256sum $(3) > /dev/null || exit 1; \
-		echo "$(1)/$(notdir $(2)) $$hash $$(cat $$record 2>/dev/null || echo none)" >> $(STAGE_KEYS); \
+		echo "$(1)/$(notdir $(2)) $$hash $$(cat $$record 2>/dev/null || echo none)" >> "$(STAGE_KEYS)"; \
 	elif [ -f $(2) ] && [ "$$hash" = "$$(cat $$record 2>/dev/null)" ]; then \
 		echo "$(notdir $(2)): inputs unchanged"; \
 	else \
