@@ -125,6 +125,7 @@ SIGNED = $(BUILD_DIR)/$(SIGNED_NAME)
 -include flow/handoff.mk
 -include flow/skew.mk
 -include eco/chain_input.mk
+-include flow/grade.mk
 
 # LANDING CHECKS
 # Each step runs even when an earlier one failed, and the last line counts them.
@@ -134,7 +135,7 @@ CI_DIR = $(BUILD_DIR)/ci
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
-	for step in ci-vectors ci-fourstate ci-formal ci-function ci-flow ci-early; do \
+	for step in ci-vectors ci-fourstate ci-formal ci-function ci-grade ci-flow ci-early; do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
