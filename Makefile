@@ -89,7 +89,10 @@ place: global_place
 		$(call openroad,place,flow/place.tcl))
 
 # CI
-# The flow through global placement, then the flow checks and the floorplan check on its database.
+# The flow through global placement, then the flow checks, the floorplan check and release 1.1's
+# pins on its database.
+RELEASE_PINS = tests/cases/release_1_1_pins.csv
+
 ci-flow: global_place ci-checks
 
 ci-checks: global_place
@@ -98,7 +101,18 @@ ci-checks: global_place
 	sed -n '/^FLOW CHECKS/,$$p' $(BUILD_DIR)/place/ci_checks.log; \
 	$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/check_floorplan.log 2>&1 || status=1; \
 	sed -n '/^floorplan check/,$$p' $(BUILD_DIR)/place/check_floorplan.log; \
+	LEF_DB=$(BUILD_DIR)/place/global_place.odb LEF_OUT=$(BUILD_DIR)/place/amxeq_slice.lef \
+		$(OPENROAD) scripts/abstract_lef.tcl > $(BUILD_DIR)/place/abstract_lef.log 2>&1 || status=1; \
+	python3 scripts/compare_pins.py $(RELEASE_PINS) $(BUILD_DIR)/place/amxeq_slice.lef \
+		> $(BUILD_DIR)/place/compare_pins.log 2>&1 || status=1; \
+	tail -n 3 $(BUILD_DIR)/place/compare_pins.log; \
 	[ $$status -eq 0 ] || { tail -n 5 $(BUILD_DIR)/place/ci_checks.log $(BUILD_DIR)/place/check_floorplan.log; exit 1; }
+
+# Release 1.1's pin table, from its abstract LEF: make release-pins LEF=FILE SOURCE="what the LEF is"
+.PHONY: release-pins
+release-pins:
+	@[ -f "$(LEF)" ] && [ -n "$(SOURCE)" ] || { echo "release-pins: give LEF and SOURCE"; exit 1; }
+	python3 scripts/pin_table.py $(LEF) "$(SOURCE)" > $(RELEASE_PINS)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place
@@ -201,6 +215,7 @@ signoff: $(SIGNED_STAGE) power-sources final-timing
 	FINAL_DB=$(SIGNED)/amxeq_slice.odb $(OPENROAD) scripts/check_cells.tcl || status=1; \
 	scripts/scan_shift.sh $(SIGNED)/amxeq_slice.v || status=1; \
 	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	python3 scripts/compare_pins.py $(RELEASE_PINS) $(SIGNED)/amxeq_slice.lef || status=1; \
 	RTL_DIR=$(SIGNED_RTL) scripts/fourstate.sh > $(BUILD_DIR)/signoff/fourstate.log 2>&1 || status=1; \
 	tail -1 $(BUILD_DIR)/signoff/fourstate.log; \
 	$(MAKE) --no-print-directory skew-report || status=1; \
