@@ -43,6 +43,15 @@ Lane-wide rules
   (``CAPTURE_START`` + row). A sample stamped with the current window number
   falls outside the accepted range and is dropped.
 
+In the 150 GS/s grade the same rules hold at ``core_clk`` 853.333 ps. The
+reset minimum stays 40 ns, which is 47 core cycles there. The loopback phase
+lasts ``ACCUM_START - CAPTURE_START - 2048`` windows, counted modulo 65,536,
+so at most 63,488. The 8,192 monitor samples take 61,440 windows at one
+window a cycle, so the monitor receiver's repeats and latency must fit in the
+remaining 2,048 windows (3.3%, against 10.7% at 914.3 ps). Words that arrive
+after ``ACCUM_START`` are dropped and counted in ``DROP_COUNT``. The grade's
+port budgets are in the specification, section 150 GS/s grade.
+
 A slice whose core domain is reset alone restarts its window counter and is
 out of step with the lane until the next lane-wide core reset. Its capture,
 accumulation and set loads fire in the wrong cycles until then.

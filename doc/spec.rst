@@ -599,3 +599,66 @@ Main sizes and margins
    * - hold buffers
      - 500 um2
      - 10% of the estimated 5,000 um2 of cells
+
+150 GS/s grade
+--------------
+
+A faster grade of the slice is being prepared for a 150 GS/s lane. It keeps
+release 1.1's function cycle for cycle at every port, and its outline, pins,
+pin places and pin order. Only the clocks and the port budgets change, and the
+budgets keep the same share of each cycle, 14/15 of the 140 GS/s figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 GS/s (release 1.1)
+     - 150 GS/s grade
+   * - ``core_clk``
+     - 914.286 ps
+     - 853.333 ps (1.171875 GHz)
+   * - ``cfg_clk``
+     - 1828.571 ps
+     - 1706.667 ps
+   * - ``mon_clk``
+     - 6.4 ns
+     - 6.4 ns
+   * - window and ``win_valid`` input
+     - 410 ps
+     - 382.7 ps
+   * - lane total input
+     - 500 ps
+     - 466.7 ps
+   * - DAC samples output
+     - 365 ps
+     - 340.7 ps
+   * - chain input and output
+     - 320 ps
+     - 298.7 ps
+   * - AXI4-Lite, on ``cfg_clk``
+     - 820 ps
+     - 765.3 ps
+   * - monitor input, on ``mon_clk``
+     - 2.6 ns
+     - 2.6 ns
+   * - reset minimum
+     - 40 ns, 44 ``core_clk`` cycles
+     - 40 ns, 47 ``core_clk`` cycles
+   * - loopback time for 8,192 words
+     - 57,344 core cycles
+     - 61,440 core cycles
+
+The reset minimum stays 40 ns, since it is set by ``mon_clk``. Counted in
+whole core cycles it rises from 44 to 47.
+
+The loopback phase runs from the end of capture to ``ACCUM_START``, and the
+16-bit window counter allows at most 65,536 - 2,048 = 63,488 windows between
+them. At one window a cycle the 8,192 monitor samples need 61,440 windows in
+the grade, which leaves 2,048 windows (3.3%) for repeated samples and the
+receiver's latency, against 6,144 (10.7%) at 914.3 ps. The counter stays 16
+bits, because its width is port behaviour. A stream that needs more windows
+than that cannot complete. Its words after ``ACCUM_START`` are dropped and
+counted in ``DROP_COUNT``, and ``STATUS.COMPLETE`` stays 0.
+
+The grade's sign-off configuration is ``signoff/amxeq_slice_150.toml`` with
+the SDC under ``constraints/grade_150``. Its layout is not built yet.

@@ -148,6 +148,36 @@ release 1.1 views it passes (259.5 ps)::
 reports (``FileNotFoundError`` on ``timing_func_ss_setup.rpt``, exit 1),
 and on a report that holds no path.
 
+Grade budgets and release pins
+------------------------------
+
+With ``LANE_PERIOD`` and ``LANE_BUDGETS`` set to the 150 GS/s grade's
+853.333 ps and 298.7/382.7/466.7/340.7 ps, ``scripts/lane_compose.tcl``
+judges the chain at 298.7 ps. The bad input is a copy of release 1.1's SS
+view with every ``chain_in_*`` setup constraint raised by 45 ps
+(``tests/cases/slow_chain_view.py``). It passes at the release values and
+fails at the grade's, so the variables reach the judgement::
+
+   LANE_SPLIT=1 VIEWS_DIR=<slow copy> sta ... scripts/lane_compose.tcl
+     setup  ss  east input requirement before its mean arrival   304.5   320.0   +15.5    ok
+     lane_compose: PASS
+   LANE_PERIOD=853.333 LANE_BUDGETS="chain 298.7 window 382.7 total 466.7 dac 340.7" LANE_SPLIT=1 ...
+     setup  ss  east input requirement before its mean arrival   304.5   298.7   -5.8     MISS
+     lane_compose: FAIL (1 missed)
+
+On release 1.1's own views at the grade's values it passes (west
+clock-to-output 201.8 ps, east input requirement 259.5 ps, chain setup
++361.4 ps, north ``win_*`` +40.3 ps), and on release 1.0's it fails on the
+east input requirement (518.3 ps).
+
+``scripts/compare_pins.py`` matches all 420 pins of release 1.0's and
+release 1.1's LEFs and of a LEF written from release 1.1's global placement
+with ``tests/cases/release_1_1_pins.csv``. It fails (exit 1) on copies of
+release 1.1's LEF with ``cfg_clk`` moved up one M4 track (419 of 420
+match), with ``cfg_clk`` and ``cfg_rst_n`` swapped, and with the outline
+0.18 um taller, and it stops (exit 1) on a pin shape with three
+coordinates.
+
 What failed or went unchecked
 -----------------------------
 
