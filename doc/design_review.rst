@@ -399,3 +399,69 @@ changed the RTL.
      - ``formal/chain_eco.sby`` (k-induction; a one-cycle reset fails as
        expected), the testbench's 12 runs on the patched copy,
        ``scripts/lane_compose.tcl`` with ``LANE_SPLIT=1``
+
+Review of the 150 GS/s grade
+----------------------------
+
+The plan for a second clock grade (``core_clk`` 853.333 ps, port budgets at
+14/15 of the release ones, release 1.1's slot and function) was read against
+the requirements and the release records. These four findings are fixed
+before the grade is built. Release 1.1 is left as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - Sign-off runs the testbench at the first clock's period. At 853.3 ps
+       ``+test=workload`` fails on a loopback word outside the loopback
+       phase (cycle 62,960), because its fixed loopback gap of 59,500
+       windows closes before its 8,269 monitor words have arrived. The
+       fixed reset of 44 core cycles is 37.5 ns there, under the 40 ns
+       minimum.
+     - serious
+     - The testbench takes the reset length (40 ns rounded up to whole
+       core cycles) and the loopback gap from the clock periods. At
+       914.3 ps every run keeps its figures.
+     - the 12 runs at 914.3 ps (``ci-function``) and at 853.3 ps
+       (``ci-grade``)
+   * - G2
+     - ``scripts/lane_compose.tcl``, ``constraints/resets.tcl`` and
+       ``flow/synth.tcl`` held 914.286 ps and the 320/410/500/365 ps
+       budgets as numbers, so a grade's chain would be judged at 320 ps
+       instead of 298.7 ps. The ``[[mode]]`` entries sat in the common
+       configuration, which a grade configuration cannot override.
+     - serious
+     - Periods and budgets come from variables with the release values as
+       defaults (``clock_period``, ``func_budget``, ``CORE_PERIOD_PS``,
+       ``LANE_PERIOD``, ``LANE_BUDGETS``), and the reset bound from
+       ``core_clk``. Each configuration names its own modes. The grade's
+       SDC is under ``constraints/grade_150``.
+     - ``scripts/lane_compose.tcl`` failing at the grade's budgets on a
+       view that passes at the release ones (own checks record); release
+       1.1's release-bar run
+   * - G3
+     - The grade must keep release 1.1's pins, but nothing committed held
+       them, so no comparison could run on a clean checkout.
+     - serious
+     - ``tests/cases/release_1_1_pins.csv``, generated from release 1.1's
+       LEF by ``scripts/pin_table.py``, and ``scripts/compare_pins.py``.
+     - ``compare_pins.py`` in the CI flow checks and in ``make signoff``;
+       fails on a pin moved by one track
+   * - G4
+     - The 16-bit window count allows a loopback of 63,488 windows. At
+       853.3 ps the 8,192 monitor samples take 61,440, which leaves 2,048
+       (3.3%) for repeats and the receiver's latency, against 6,144
+       (10.7%) at 914.3 ps.
+     - minor
+     - The count stays 16 bits, since it is port behaviour. The limit is
+       given in the specification and the integration notes.
+     - ``+test=workload`` at 853.3 ps sends the largest stream that fits
+       (8,472 words, 280 of them repeats) and reaches ``COMPLETE``; both
+       ``+test=twoblocks`` runs send 4 and 3 words more, which are dropped
+       and counted in ``DROP_COUNT``

@@ -8,8 +8,10 @@ module amxeq_slice_tb;
     localparam int FILL_LIMIT = 40;          // accepted LMS pipeline fill beyond 2,048 x 2*taps
     localparam int RING = 64;
     localparam int AXI_TIMEOUT = 4000;
-    localparam int RESET_MIN = 44;           // core cycles, just over 40 ns
+    localparam int LOOPBACK_MAX = 65536 - ROWS;   // windows from the end of capture to ACCUM_START
+    localparam int GAP_SLACK = 1000;         // windows for receiver latency and register reads in the workload
     localparam realtime DRIVE = 0.1ns;       // inputs change after the edge to stay clear of gated clocks
+    localparam real EDGE_GUARD = 0.05;       // ns kept clear of an edge that a synchronizer samples
 
     // REGISTER ADDRESSES
     localparam logic [11:0] A_ID = 12'h000;
@@ -60,22 +62,37 @@ module amxeq_slice_tb;
     localparam int T_OUT = 2;     // sent outside the loopback phase, dropped
     localparam int T_LOST = 3;    // lost in a reset
     localparam int T_DUP = 4;     // may be lost, repeats a written byte
+    localparam int T_EDGE = 5;    // sent at the ends of the loopback phase, may arrive after it
 
     // CLOCKS
     logic core_clk = 1'b0;
     logic cfg_clk = 1'b0;
     logic mon_clk = 1'b0;
-    real core_half = 0.4571428;
+    real core_half = 0.457;
     real mon_half = 3.2;
+    real core_period = 0.914;                // ns, functional clocks
+    real mon_period = 6.4;
+    int reset_min = 44;                      // core cycles in 40 ns
+    bit limit_runs = 1'b0;
     bit shift_clocks = 1'b0;                 // all three clocks at 10 ns for scan shift
     bit scan_phase = 1'b0;                   // outputs are not judged from scan shift until the resets act
+    real core_edge_time = 0.0;
+    real mon_edge_time = 0.0;
 
+    // Delays round to whole picoseconds, so the half period is rounded here and every count derived
+    // from the period sees the clock as it runs (914 ps for 914.286 ps, 854 ps for 853.333 ps).
+    // The faster grade leaves only about 2,048 windows of the loopback phase beside the 8,192 samples,
+    // so its runs also check the loopback limit.
     initial begin : core_clock
         real period;
+        int period_ps;
         period = 0.9142857;
-        if ($value$plusargs("period_ns=%f", period)) begin
-            core_half = period / 2.0;
-        end
+        if ($value$plusargs("period_ns=%f", period)) ;
+        period_ps = 2 * int'(period * 500.0);
+        core_half = real'(period_ps) / 2000.0;
+        core_period = real'(period_ps) / 1000.0;
+        reset_min = (40000 + period_ps - 1) / period_ps;
+        limit_runs = period_ps < 900;
         #1.0;
         forever begin
             core_clk = 1'b1;
@@ -376,12 +393,14 @@ module amxeq_slice_tb;
     logic [15:0] acc_start = '0;
     int cap_row = 0;
     longint cap_end_cycle = 0;
+    real cap_end_time = 0.0;
     longint acc_cycle = 0;
     logic [127:0] cap_win [ROWS];
     logic [7:0] lb_byte [LB_BYTES];          // row * 4 + position
     int lb_count = 0;
     int drop_count = 0;
     int drop_slack = 0;                  // words that may or may not have been counted
+    int late_words = 0;                  // loopback words that leave the FIFO after the phase
     bit exp_early = 1'b0;
     bit early_unknown = 1'b0;
     bit exp_overflow = 1'b0;
@@ -493,6 +512,7 @@ module amxeq_slice_tb;
         lb_count = 0;
         drop_count = 0;
         drop_slack = 0;
+        late_words = 0;
         exp_early = 1'b0;
         early_unknown = 1'b0;
         exp_overflow = 1'b0;
@@ -769,6 +789,7 @@ module amxeq_slice_tb;
                 if (cap_row == ROWS) begin
                     blk = P_LOOPBACK;
                     cap_end_cycle = cycle;
+                    cap_end_time = core_edge_time;
                 end
             end
             win_count = number + 16'd1;
@@ -884,6 +905,7 @@ module amxeq_slice_tb;
         bit gtot_now;
         check_core_outputs();
         cycle = cycle + 1;
+        core_edge_time = $realtime;
         apply_resets();
         gtot_now = gtot_peek();
         drive_windows(gtot_now);
@@ -901,15 +923,64 @@ module amxeq_slice_tb;
     localparam int W_LOST = 1;
     localparam int W_MAYBE = 2;
 
+    // mon_clk cycles in core cycles, to the nearest
+    function automatic int mon_cycles(int count);
+        return int'(real'(count) * mon_period / core_period);
+    endfunction
+
     function automatic int mon_word_state();
         if (port_low[0]) return W_LOST;
         if (test_mode && port_low[2]) return W_LOST;
-        if (test_mode && mon_rise >= 0 && cycle - mon_rise <= 35) return W_MAYBE;
-        if (core_rise >= 0 && cycle - core_rise <= 28) return W_MAYBE;
-        if (port_low[2]) return (cycle - mon_fall <= 21) ? W_MAYBE : W_LOST;
-        if (mon_rise >= 0 && cycle - mon_rise <= 14) return W_LOST;
-        if (mon_rise >= 0 && cycle - mon_rise <= 35) return W_MAYBE;
+        if (test_mode && mon_rise >= 0 && cycle - mon_rise <= mon_cycles(5)) return W_MAYBE;
+        if (core_rise >= 0 && cycle - core_rise <= mon_cycles(4)) return W_MAYBE;
+        if (port_low[2]) return (cycle - mon_fall <= mon_cycles(3)) ? W_MAYBE : W_LOST;
+        if (mon_rise >= 0 && cycle - mon_rise <= mon_cycles(2)) return W_LOST;
+        if (mon_rise >= 0 && cycle - mon_rise <= mon_cycles(5)) return W_MAYBE;
         return W_OK;
+    endfunction
+
+    // Time of the core edge after which the window `ahead` windows from now is sent, if one is sent every cycle
+    function automatic real window_sent(int ahead);
+        return core_edge_time + real'(1 + ahead) * core_period;
+    endfunction
+
+    function automatic bit windows_steady();
+        return win_enable && win_gap_pct == 0 && pause_left == 0 && core_state(cycle) == S_RUN;
+    endfunction
+
+    function automatic real capture_end_time();
+        return (blk == P_CAPTURE) ? window_sent(ROWS - cap_row - 1) : cap_end_time;
+    endfunction
+
+    // A word driven now enters the FIFO at the second mon_clk edge and leaves it two or three core
+    // edges after the first core edge that follows. The phase seen there changes two core edges after
+    // the window that ends capture or loopback is sent. A word that may leave the FIFO in either phase
+    // stops the bench, since its count cannot be predicted.
+    localparam int A_IN = 0;
+    localparam int A_LATE = 1;
+
+    function automatic int lb_arrival(int tag);
+        real written;
+        real closes;
+        written = $realtime + 2.0 * mon_period;
+        if (tag == T_LB) begin
+            if (blk != P_LOOPBACK || cycle < cap_end_cycle + 20) begin
+                fail("testbench: loopback word outside the loopback phase");
+                return A_IN;
+            end
+        end else if (blk == P_ACCUM) begin
+            return A_LATE;
+        end else if (!(blk == P_LOOPBACK || (blk == P_CAPTURE && windows_steady()))) begin
+            fail("testbench: loopback word outside the loopback phase");
+            return A_IN;
+        end else if (written < capture_end_time() + EDGE_GUARD) begin
+            fail("testbench: loopback word may leave the FIFO before the loopback phase");
+        end
+        closes = window_sent(int'(16'(acc_start - win_count)));
+        if (closes - written > core_period + EDGE_GUARD) return A_IN;
+        if (tag == T_EDGE && windows_steady() && closes - written < -EDGE_GUARD) return A_LATE;
+        fail("testbench: loopback word may leave the FIFO after the loopback phase");
+        return A_IN;
     endfunction
 
     function automatic void count_drop(int state);
@@ -927,9 +998,11 @@ module amxeq_slice_tb;
         if (tag == T_LOST && state != W_LOST) fail("testbench: word meant to be lost can get through");
         if (state == W_LOST) return;
         case (tag)
-            T_LB: begin
-                if (blk != P_LOOPBACK || cycle < cap_end_cycle + 20) fail("testbench: loopback word outside the loopback phase");
-                if (row < ROWS) begin
+            T_LB, T_EDGE: begin
+                if (lb_arrival(tag) == A_LATE) begin
+                    late_words++;
+                    count_drop(state);
+                end else if (row < ROWS) begin
                     if (state == W_MAYBE) fail("testbench: loopback word near a reset");
                     if (lb_byte[4 * row + position] == 8'h80) lb_count++;
                     lb_byte[4 * row + position] = clip(word[7:0]);
@@ -949,6 +1022,7 @@ module amxeq_slice_tb;
         logic [28:0] entry;
         int tag;
         logic [25:0] word;
+        mon_edge_time = $realtime;
         tag = T_GAP;
         word = 26'(rand32());
         if (mon_q.size() > 0) begin
@@ -1545,6 +1619,132 @@ module amxeq_slice_tb;
         end
     endtask
 
+    // Windows from the end of capture to ACCUM_START for a stream of `words` monitor words, one per mon_clk cycle.
+    // Release 1.1's figures were recorded with 59,500 windows, which is kept wherever it is long enough.
+    function automatic int loopback_gap(int words);
+        int gap;
+        gap = int'($ceil(real'(words) * mon_period / core_period)) + GAP_SLACK;
+        return (gap < 59500) ? 59500 : gap;
+    endfunction
+
+    // Largest monitor stream that surely fits a loopback phase of 63,488 windows, with `extra` of the
+    // samples held back and sent after it, so that they leave the FIFO after the phase.
+    task automatic limit_block(input int extra);
+        logic [15:0] capture;
+        int offset;
+        int fit;
+        int repeats;
+        int fresh;
+        int index;
+        int swap;
+        int order [LB_BYTES];
+        real target;
+        real best;
+        real phase;
+        real first;
+        real closes;
+        logic [7:0] sample;
+
+        // The block is placed so that the last word that fits leaves the FIFO about half a mon_clk
+        // cycle before the phase ends, well clear of the edge at which the synchronizer decides.
+        target = 0.5 * (core_period + mon_period);
+        best = mon_period;
+        offset = 0;
+        for (int d = 0; d <= mon_cycles(1); d++) begin
+            phase = window_sent(600 + d + 65536) - 2.0 * mon_period - mon_edge_time;
+            phase = phase - mon_period * $floor(phase / mon_period);
+            if ((phase > target ? phase - target : target - phase) < best) begin
+                best = (phase > target) ? phase - target : target - phase;
+                offset = d;
+            end
+        end
+        capture = win_count + 16'(600 + offset);
+        cmd_start(capture, capture);
+
+        // samples in random order, a byte of row 0 (read first by the LMS engine) last among those that fit
+        for (int i = 0; i < LB_BYTES; i++) order[i] = i;
+        for (int i = LB_BYTES - 1; i > 0; i--) begin
+            index = rand_range(0, i);
+            swap = order[i];
+            order[i] = order[index];
+            order[index] = swap;
+        end
+        index = rand_range(0, 3);
+        for (int i = 0; i < LB_BYTES; i++) begin
+            if (order[i] == index) begin
+                order[i] = order[LB_BYTES - extra - 1];
+                order[LB_BYTES - extra - 1] = index;
+                break;
+            end
+        end
+
+        // first word at the first mon_clk edge from which it surely leaves the FIFO in the phase
+        wait_blk(P_CAPTURE);
+        if (mon_q.size() != 0) fail("testbench: monitor stream still running before the loopback limit");
+        do begin
+            @(posedge mon_clk);
+            #(DRIVE);
+        end while (mon_edge_time + 3.0 * mon_period < capture_end_time() + EDGE_GUARD);
+        first = mon_edge_time + mon_period;
+        closes = window_sent(int'(16'(acc_start - win_count)));
+        fit = int'($ceil((closes - first - 2.0 * mon_period - core_period - EDGE_GUARD) / mon_period));
+        repeats = fit - (LB_BYTES - extra);
+        $display("loopback limit: %0d words fit %0d windows, %0d of them repeats, %0d more sent", fit, LOOPBACK_MAX,
+                 repeats, extra);
+        $display("first word written %0.2f ns after the last capture window, last %0.2f ns before window ACCUM_START",
+                 first + 2.0 * mon_period - capture_end_time(), closes - first - real'(fit + 1) * mon_period);
+        if (repeats < 0) begin
+            fail("testbench: the loopback phase cannot hold the samples");
+            finish_bench();
+        end
+
+        // repeats of sent bytes and out-of-range words spread among the samples
+        fresh = 0;
+        for (int k = 0; k < fit; k++) begin
+            int left;
+            left = LB_BYTES - extra - fresh;
+            sample = 8'(rand32());
+            if (fresh > 0 && repeats > 0 && (left == 1 || rand_range(1, left + repeats) <= repeats)) begin
+                index = order[rand_range(0, fresh - 1)];
+                if (rand_range(0, 9) == 0) begin
+                    mon_push(T_EDGE, mon_word(index % 4, int'(capture) + rand_range(ROWS, 65535), sample));
+                end else begin
+                    mon_push(T_EDGE, mon_word(index % 4, int'(capture) + index / 4, (rand_range(0, 7) == 0) ? 8'h80 : sample));
+                end
+                repeats--;
+            end else begin
+                index = order[fresh];
+                fresh++;
+                mon_push(T_EDGE, mon_word(index % 4, int'(capture) + index / 4, sample));
+            end
+        end
+        for (int i = LB_BYTES - extra; i < LB_BYTES; i++) begin
+            mon_push(T_EDGE, mon_word(order[i] % 4, int'(capture) + order[i] / 4, 8'(rand32())));
+        end
+
+        // counts and status once the late words are in
+        wait_blk(P_ACCUM);
+        wait_mon_drained();
+        wait_cycles(20);
+        if (late_words != extra || lb_count != LB_BYTES - extra) begin
+            fail($sformatf("testbench: %0d late words and %0d bytes at the loopback limit, expected %0d and %0d",
+                           late_words, lb_count, extra, LB_BYTES - extra));
+        end
+        check_counts("at the loopback limit");
+        check_status("at the loopback limit", 1);
+
+        // gradients of the bytes that arrived
+        compute_grads();
+        wait_cycles(row_cycles - 2000);
+        wait_phase(P_DONE, 100);
+        blk = P_DONE;
+        done_state = 1;
+        check_block_cycles("at the loopback limit");
+        check_status("done at the loopback limit", 1);
+        random_chain(ncoef);
+        wait_chain_idle();
+    endtask
+
     // Sustained workload
     task automatic test_workload();
         logic [15:0] capture;
@@ -1552,6 +1752,7 @@ module amxeq_slice_tb;
         logic [31:0] word;
         int main_len;
         int total_len;
+        int gap;
 
         start_up();
         rd_expect(A_ID, 32'h414D5810 | taps, 32'hFFFFFFFF, "ID");
@@ -1564,7 +1765,13 @@ module amxeq_slice_tb;
         wait_cycles(40);
         cmd_load(0, win_count + 16'd400);
         capture = load_at + 16'd300;
-        accum = capture + 16'(ROWS) + 16'd59500;
+        gap = loopback_gap(int'(wl_counts[1]));
+        if (gap > LOOPBACK_MAX) begin
+            fail($sformatf("testbench: the workload stream needs %0d windows of loopback, more than %0d", gap, LOOPBACK_MAX));
+            finish_bench();
+        end
+        accum = capture + 16'(ROWS) + 16'(gap);
+        $display("loopback gap %0d windows", gap);
         plan_windows(capture, ROWS, 1);
         wait_load_applied();
         cmd_start(capture, accum);
@@ -1644,6 +1851,7 @@ module amxeq_slice_tb;
         measure = 1'b0;
         wait_cycles(20);
         print_figures();
+        if (limit_runs) limit_block(0);
     endtask
 
     // Register map, defaults, error responses, set writes and AXI ordering
@@ -1926,7 +2134,7 @@ module amxeq_slice_tb;
         win_enable = 1'b1;
         wait_cycles(30);
         win_once = 1'b0;
-        reset_pulse(3'b001, RESET_MIN);
+        reset_pulse(3'b001, reset_min);
         wait_cycles(12);
         win_enable = 1'b0;
         wait_cycles(10);
@@ -2183,6 +2391,7 @@ module amxeq_slice_tb;
             wait_load_applied();
             capture = next_capture;
         end
+        if (limit_runs) limit_block(rand_range(3, 5));
         win_enable = 1'b0;
     endtask
 
@@ -2211,7 +2420,7 @@ module amxeq_slice_tb;
                 end else begin
                     wait_cycles(delay);
                 end
-                reset_pulse(mask, RESET_MIN);
+                reset_pulse(mask, reset_min);
             end
         join
         // a local register never needs the core domain
@@ -2493,7 +2702,7 @@ module amxeq_slice_tb;
             mon_push(T_DUP, mon_word(i % 4, int'(cap_start) + i / 4, lb_byte[i]));
         end
         wait_mon(20);
-        reset_pulse(3'b100, RESET_MIN);
+        reset_pulse(3'b100, reset_min);
         wait_mon_drained();
         for (int i = 0; i < 8; i++) mon_push(T_LB, mon_word(i % 4, int'(cap_start) + 600 + i / 4, 8'(rand32())));
         wait_mon_drained();
@@ -2534,7 +2743,7 @@ module amxeq_slice_tb;
         wait_cycles(10);
         random_chain(60);
         wait_cycles(20);
-        reset_pulse(3'b001, RESET_MIN);
+        reset_pulse(3'b001, reset_min);
         wait_chain_idle();
         wait_cycles(20);
         check_window_count("after a test-mode core reset");
@@ -2563,7 +2772,7 @@ module amxeq_slice_tb;
         @(posedge cfg_clk);
         #(DRIVE);
         if (s_axi_rvalid !== 1'b0) fail("read response still valid one edge into a test-mode cfg reset");
-        wait_cycles(RESET_MIN);
+        wait_cycles(reset_min);
         rst_hold[1] = 1'b0;
         wait_cycles(2);
         check_config("after a test-mode cfg reset");
@@ -2583,7 +2792,7 @@ module amxeq_slice_tb;
         #(1ns);
         rst_hold[2] = 1'b1;
         for (int i = 0; i < 3; i++) mon_push(T_LOST, mon_word(i, i, 8'(i)));
-        wait_cycles(RESET_MIN);
+        wait_cycles(reset_min);
         rst_hold[2] = 1'b0;
         wait_cycles(60);
         rd(A_DROP, data);
@@ -2633,7 +2842,7 @@ module amxeq_slice_tb;
         scan_phase = 1'b0;
         @(posedge core_clk);
         test_mode <= #(DRIVE) 1'b0;
-        wait_cycles(RESET_MIN);
+        wait_cycles(reset_min);
         rst_hold = 3'b000;
         wait_cycles(8);
 
@@ -2769,14 +2978,14 @@ module amxeq_slice_tb;
         win_enable = 1'b1;
         masks = '{3'b100, 3'b001, 3'b111, 3'b110};
         for (int m = 0; m < 4; m++) begin
-            for (int delay = 0; delay < 18; delay++) begin
+            for (int delay = 0; delay < mon_cycles(2) + 4; delay++) begin
                 random_state();
                 drops_before = drop_count;
                 @(posedge mon_clk);
                 mon_push(T_DUP, mon_word(rand_range(0, 3), rand32(), 8'(rand32())));
                 @(posedge mon_clk);
                 wait_cycles(delay);
-                reset_pulse(masks[m], RESET_MIN);
+                reset_pulse(masks[m], reset_min);
                 wait_cycles(8);
                 if (!masks[m][0]) begin
                     // a mon reset alone may lose the word or count it
