@@ -52,13 +52,13 @@ The skew schedule, with each offset's path, reason, planned and as-routed values
 .ci/run
 ```
 
-is the test command, and what CI runs (`make ci`, about 10 minutes on 8 threads): the generated vectors against their generator, the four-state reset simulation, the SBY proofs (mutant 21 equivalent under the clock relation; the patched `grad_chain` equivalent to the released one, and its one-cycle-reset variant failing as it must), `make eco-rtl` and `signoff run signoff/amxeq_slice_eco.toml --only lock,design,bench,mutants,coverage` on the patched RTL, the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and the floorplan and scan check, then `signoff run signoff/amxeq_slice.toml --early` on the placed database. The last line counts the steps that passed and failed.
+is the test command, and what CI runs (`make ci`, about 12 minutes on 8 threads): the generated vectors against their generator, the four-state reset simulation, the SBY proofs (mutant 21 equivalent under the clock relation; the patched `grad_chain` equivalent to the released one, and its one-cycle-reset variant failing as it must), `make eco-rtl` and `signoff run signoff/amxeq_slice_eco.toml --only lock,design,bench,mutants,coverage` on the patched RTL, the 150 GS/s grade's `signoff run signoff/amxeq_slice_150.toml --only lock,design,bench` (the same RTL and testbench at 853.3 ps), the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check and release 1.1's pins (`scripts/compare_pins.py` on the placement's LEF), then `signoff run signoff/amxeq_slice.toml --early` on the placed database. The last line counts the steps that passed and failed.
 
 ```
 make signoff
 ```
 
-rebuilds release 1.0 from a clean checkout to GDS, including its timing ECO on the routed database, then applies the chain input ECO of release 1.1 (`eco/`: the RTL patch, synthesized in a copy for the equivalence check, and `eco/chain_input.tcl` on the routed database), and writes the hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at both corners, SDC by mode, collected in `build/handoff` with the skew schedule). It then runs the flow's final timing, the whole `signoff run signoff/amxeq_slice_eco.toml` (recording its figures in `runs/signoff.csv`), a second power and IR run at FF, the own checks (`scripts/check_clocks.tcl`, `scripts/check_cells.tcl`, `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl`, `scripts/fourstate.sh`), the skew report, the view checks and the lane composition (`scripts/check_views.tcl`, `scripts/lane_compose.tcl`), and writes the pictures and the port-register table. The release 1.1 run took 2 h 37 min on 8 threads. `make signoff SIGNOFF_FLAGS=--release` applies the release bars against the recorded figures, and `RELEASE=1.0` signs off the release 1.0 database with `signoff/amxeq_slice.toml` instead. Build output goes under `build/`.
+rebuilds release 1.0 from a clean checkout to GDS, including its timing ECO on the routed database, then applies the chain input ECO of release 1.1 (`eco/`: the RTL patch, synthesized in a copy for the equivalence check, and `eco/chain_input.tcl` on the routed database), and writes the hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at both corners, SDC by mode, collected in `build/handoff` with the skew schedule). It then runs the flow's final timing, the whole `signoff run signoff/amxeq_slice_eco.toml` (recording its figures in `runs/signoff.csv`), a second power and IR run at FF, the own checks (`scripts/check_clocks.tcl`, `scripts/check_cells.tcl`, `scripts/scan_shift.sh`, `scripts/check_floorplan.tcl`, `scripts/compare_pins.py`, `scripts/fourstate.sh`), the skew report, the view checks and the lane composition (`scripts/check_views.tcl`, `scripts/lane_compose.tcl`), and writes the pictures and the port-register table. The release 1.1 run took 2 h 37 min on 8 threads. `make signoff SIGNOFF_FLAGS=--release` applies the release bars against the recorded figures, and `RELEASE=1.0` signs off the release 1.0 database with `signoff/amxeq_slice.toml` instead. Build output goes under `build/`.
 
 ## Tools
 
@@ -79,6 +79,12 @@ Release 1.0 is commit b20f1cc. Its run, `make signoff NUM_THREADS=8 SIGNOFF_FLAG
 Every stage up to the clock tree came out byte for byte as in clean build 4. The multi-threaded detailed router does not repeat exactly, so the routed wires, setup (+0.7 ps at SS) and the views' arcs (up to 0.08 ps) moved slightly, inside the record's bars (`runs/release_1_0.rst`).
 
 Release 1.1 is the chain input ECO on the release 1.0 database, built by commit 02372e8. Its run, `make signoff NUM_THREADS=8` on a clean clone with an empty build folder (taken at be4c725 and brought to 02372e8 before the ECO stage ran; the commits between changed only `eco/chain_input.tcl` and documents), took 2 h 37 min and ended `SIGNOFF PASS amxeq_slice_eco: 28 passed` with every own script passing, and recorded its figures. The chain input now needs its data 259.5 ps before the mean edge at SS, against 518.3 ps in release 1.0 and the 320 ps budget. The ports see the same values in every cycle as in release 1.0, given resets of at least two cycles (`formal/chain_eco.sby`, k-induction). `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` then ran in the same clone at commit 563b7a8, which holds the recorded figures. Every stage kept its input hashes, so it reran the final timing, sign-off and own scripts (34 min), and ended `SIGNOFF PASS amxeq_slice_eco: 29 passed` (record 19 of 19), with every own script passing and the same twelve slacks.
+
+## 150 GS/s grade
+
+A faster grade of the slice is being prepared for a 150 GS/s lane: `core_clk` 853.333 ps (1.171875 GHz), `cfg_clk` at half of it, `mon_clk` 6.4 ns, scan shift 100 MHz, port budgets at 14/15 of the release ones, in release 1.1's slot and with release 1.1's function at every port. Its limits are `signoff/amxeq_slice_150.limits.toml` and its configuration `signoff/amxeq_slice_150.toml`. `make grade-design` writes its design description, release 1.1's with the clocks of those limits. Its SDC (`constraints/grade_150`) sets the grade's clock periods and budgets and reads the release constraints, which take them as variables with the release values as defaults.
+
+So far the groundwork is in: the testbench runs at both periods (reset minimum and loopback gap from the clocks, the loopback limit of the 16-bit window count checked at 853.3 ps), the lane composition, reset bound and synthesis target follow the period, and release 1.1's pins are committed as a table (`tests/cases/release_1_1_pins.csv`, written by `make release-pins`) that `scripts/compare_pins.py` compares with any LEF. The grade passes `signoff run signoff/amxeq_slice_150.toml --only lock,design,bench` in CI. Its layout is not built. The grade's review findings G5 to G8 (FIR retiming, the accumulator loops, the area cap of the slot, the trial gate and the grade's CI) are for its build (`doc/design_review.rst`).
 
 ## Closed and open
 
