@@ -108,3 +108,12 @@ macros' typical-only views and is an estimate.
      - 0
      - 47,528 cells, 6,351
      - :doc:`release_1_1`
+   * - release 1.1 rebuilt after the grade's groundwork, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder
+     - GDS, whole signoff on the ECO configuration, release
+     - +18.8
+     - 0
+     - +10.0 ps (FF)
+     - none
+     - 0
+     - 47,528 cells, 6,351
+     - :doc:`release_1_1_rebuild`

@@ -8,7 +8,7 @@ The routed layout is in `runs/layout.png`, from the release 1.1 run. The release
 
 ## Status
 
-**Release 1.1 is signed off.** One `make signoff` on a clean clone with an empty build folder and 8 threads rebuilt release 1.0, applied the chain input ECO to its routed database and gave `SIGNOFF PASS amxeq_slice_eco: 28 passed` on the ECO configuration, with every own script passing (`runs/release_1_1.rst`). Release 1.0 was signed off before it with `SIGNOFF_FLAGS=--release` (`runs/release_1_0.rst`). A second run with the release bars (`SIGNOFF_FLAGS=--release`) at commit 563b7a8 passed too, 29 checks with the record check (see Release).
+**Release 1.1 is signed off.** One `make signoff` on a clean clone with an empty build folder and 8 threads rebuilt release 1.0, applied the chain input ECO to its routed database and gave `SIGNOFF PASS amxeq_slice_eco: 28 passed` on the ECO configuration, with every own script passing (`runs/release_1_1.rst`). Release 1.0 was signed off before it with `SIGNOFF_FLAGS=--release` (`runs/release_1_0.rst`). A second run with the release bars (`SIGNOFF_FLAGS=--release`) at commit 563b7a8 passed too, 29 checks with the record check, and after the groundwork for the 150 GS/s grade a third, from an empty build folder at commit 6fbf02c, passed the release bars with the same figures (see Release). The groundwork changed nothing in release 1.1's layout or figures.
 
 ## Targets and results
 
@@ -80,6 +80,8 @@ Every stage up to the clock tree came out byte for byte as in clean build 4. The
 
 Release 1.1 is the chain input ECO on the release 1.0 database, built by commit 02372e8. Its run, `make signoff NUM_THREADS=8` on a clean clone with an empty build folder (taken at be4c725 and brought to 02372e8 before the ECO stage ran; the commits between changed only `eco/chain_input.tcl` and documents), took 2 h 37 min and ended `SIGNOFF PASS amxeq_slice_eco: 28 passed` with every own script passing, and recorded its figures. The chain input now needs its data 259.5 ps before the mean edge at SS, against 518.3 ps in release 1.0 and the 320 ps budget. The ports see the same values in every cycle as in release 1.0, given resets of at least two cycles (`formal/chain_eco.sby`, k-induction). `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` then ran in the same clone at commit 563b7a8, which holds the recorded figures. Every stage kept its input hashes, so it reran the final timing, sign-off and own scripts (34 min), and ended `SIGNOFF PASS amxeq_slice_eco: 29 passed` (record 19 of 19), with every own script passing and the same twelve slacks.
 
+The groundwork for the 150 GS/s grade moved the clock periods and port budgets of the release constraints, the synthesis target and the lane composition into variables with release 1.1's values as defaults. Release 1.1 was then built again, `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release` on a clean clone of commit 6fbf02c with an empty build folder (2 h 14 min). It ended `SIGNOFF PASS amxeq_slice_eco: 29 passed` (record 19 of 19) with every own script passing, and its twelve slacks agree with the recorded run to 2 fs (`runs/release_1_1_rebuild.rst`). Every stage output up to the router is byte for byte the recorded run's. The stage keys of synthesis and of every stage that reads the constraints changed (23 of 29), because a key hashes the content of the edited scripts; `make stage-keys` lists them.
+
 ## 150 GS/s grade
 
 A faster grade of the slice is being prepared for a 150 GS/s lane: `core_clk` 853.333 ps (1.171875 GHz), `cfg_clk` at half of it, `mon_clk` 6.4 ns, scan shift 100 MHz, port budgets at 14/15 of the release ones, in release 1.1's slot and with release 1.1's function at every port. Its limits are `signoff/amxeq_slice_150.limits.toml` and its configuration `signoff/amxeq_slice_150.toml`. `make grade-design` writes its design description, release 1.1's with the clocks of those limits. Its SDC (`constraints/grade_150`) sets the grade's clock periods and budgets and reads the release constraints, which take them as variables with the release values as defaults.
@@ -92,15 +94,19 @@ RTL freeze: the RTL in `rtl/` is frozen from commit c127de1 on, and closure chan
 
 Closed:
 
-- specification, interface specification, integration notes, the design review table (36 rows, the closure findings and the chain input ECO included) and the skew schedule (`doc/`)
+- specification, interface specification, integration notes, the design review table (36 rows, the closure findings and the chain input ECO included, and the 150 GS/s grade's review) and the skew schedule (`doc/`)
 - RTL at `TAPS` = 6; testbench of 12 runs, 100% lines and branches, 29 of 30 and 20 of 20 mutants caught; the surviving mutant 21 (`coef_store.v:145`) is proved equivalent by `formal/mutant21.sby` (k-induction) while `cfg_clk` is `core_clk`/2 on aligned edges and resets last at least 4 core cycles
 - the closure findings (`runs/closure.rst`): chain and window inputs, flow timing against sign-off, registers on trunk nets, skew at FF, setup repair on false scan-enable paths, chain pins facing each other, hold margin
 - each own check seen to fail once on a bad input (`runs/own_checks.rst`); the split chain budget of `scripts/lane_compose.tcl` (`LANE_SPLIT=1`) fails on the release 1.0 views (518.3 ps against 320)
 - the chain input (`runs/release_1_1.rst`): 259.5 ps against the 320 ps budget, lane chain setup +420.6 ps
+- release 1.1 rebuilt from an empty build folder with the release bars after the grade's groundwork (`runs/release_1_1_rebuild.rst`)
+- the grade review's findings G1 to G4 (`doc/design_review.rst`): testbench at both periods, periods and budgets as variables, release 1.1's pin table and comparison, the loopback limit in the specification and integration notes
 
 Open:
 
-- the release-bar run of release 1.1 reused the stages of the recorded run in the same build folder rather than building again from an empty one
+- the stage keys of 23 of release 1.1's 29 stages changed with the grade's groundwork, since the key hashes the edited scripts; the outputs up to the router are unchanged and the release bars pass (`runs/release_1_1_rebuild.rst`)
+- the testbench clocks run at whole picoseconds (914 ps and 854 ps), so the largest loopback stream checked at the grade (8,472 words) is sized for 854 ps, a few words more than fit at 853.333 ps
+- mutants, coverage and gate-level simulation run only on the release configuration at 914.3 ps, where the testbench's loopback-limit checks are off, so those checks are not mutant-tested
 - the routing stage does not repeat exactly at a fixed thread count (the detailed router), so rebuilt databases differ from the recorded ones by fractions of a picosecond
 - the 30 ps skew between neighbouring slices is our proposal and waits for the lane owner
 - hold at FF keeps +10.0 ps in the block, and flat timing in the lane reads 4 to 6 ps worse
