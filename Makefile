@@ -1,4 +1,11 @@
-BUILD_DIR   ?= build
+# A clock grade (GRADE=150) builds in a folder of its own under the release build folder, BUILD_ROOT.
+GRADE       ?=
+BUILD_ROOT  ?= build
+ifeq ($(GRADE),)
+BUILD_DIR   ?= $(BUILD_ROOT)
+else
+BUILD_DIR   := $(BUILD_ROOT)/grade_$(GRADE)
+endif
 NUM_THREADS ?= 8
 TAPS        ?= 6
 NETLIST     ?= $(BUILD_DIR)/synth/amxeq_slice.v
@@ -11,6 +18,19 @@ export QT_QPA_PLATFORM = offscreen
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 SDC      = $(wildcard constraints/*.sdc constraints/*.tcl)
 SETUP    = flow/setup.tcl $(SDC)
+
+# CLOCK GRADE
+# Every openroad session of a grade, the checks' sub-sessions too, goes through flow/grade_bin/openroad,
+# which sets the grade's clocks and budgets ahead of the script and runs the grade's own steps for it
+# after it (flow/grade_GRADE). The grade's stages hash those files too; the release stages' inputs stay
+# as they are.
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+export GRADE
+export GRADE_BUDGETS := $(CURDIR)/constraints/grade_$(GRADE)/budgets.tcl
+export PATH := $(CURDIR)/flow/grade_bin:$(PATH)
+SDC += $(wildcard constraints/grade_$(GRADE)/* flow/grade_$(GRADE)/*.tcl) flow/grade_bin/openroad flow/grade_bin/grade_run.tcl
+endif
 
 # $(call openroad,STAGE,SCRIPT): one session, its log beside the stage's database
 openroad = $(OPENROAD) $(2) > $(BUILD_DIR)/$(1)/$(basename $(notdir $(2))).log 2>&1 \
@@ -59,9 +79,18 @@ stage-keys:
 RTL = design.json $(wildcard rtl/*.v)
 SYNTH_PERIOD = $(if $(CORE_PERIOD_PS), CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
+ifeq ($(GRADE),)
 synth:
 	$(call stage,synth,$(BUILD_DIR)/synth/amxeq_slice.v,$(RTL) $(wildcard flow/synth*.tcl),TAPS=$(TAPS)$(SYNTH_PERIOD),\
 		$(SYNTH_PERIOD) yosys -c flow/synth.tcl > $(BUILD_DIR)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth/synth.log; exit 1; })
+else
+# A grade synthesizes release 1.1's RTL, the release RTL with eco/grad_chain.patch, in the patched copy
+# that make eco-rtl lays out, at the grade's core period.
+synth: eco-rtl
+	$(call stage,synth,$(BUILD_DIR)/synth/amxeq_slice.v,$(RTL) $(wildcard flow/synth*.tcl) eco/grad_chain.patch eco/design_json.py,TAPS=$(TAPS) CORE_PERIOD_PS=$(GRADE_PERIOD_PS),\
+		cd $(ECO_RTL)/root && BUILD_DIR=$(abspath $(BUILD_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) yosys -c flow/synth.tcl \
+			> $(abspath $(BUILD_DIR))/synth/synth.log 2>&1 || { tail -20 $(abspath $(BUILD_DIR))/synth/synth.log; exit 1; })
+endif
 
 # FLOORPLAN AND SCAN SWAP
 ifeq ($(NETLIST),$(BUILD_DIR)/synth/amxeq_slice.v)
@@ -121,7 +150,12 @@ clean-flow:
 # make signoff builds release 1.0, applies the chain input ECO to its routed database and signs off
 # the result as release 1.1. RELEASE=1.0 signs off the release 1.0 database with its own configuration.
 RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+ifneq ($(GRADE),)
+SIGNOFF_CONFIG = signoff/amxeq_slice_$(GRADE).toml
+SIGNED_NAME    = eco_final
+SIGNED_STAGE   = eco
+SIGNED_RTL     = $(ECO_RTL)/root/rtl
+else ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG = signoff/amxeq_slice.toml
 SIGNED_NAME    = eco_final
 SIGNED_STAGE   = eco
@@ -205,7 +239,7 @@ power-sources: $(SIGNED_STAGE)
 		$(OPENROAD) scripts/power_sources.tcl > $(SIGNED)/power_sources.log 2>&1
 	diff -q $(SIGNED)/power_sources.toml signoff/power_sources.toml
 
-signoff: $(SIGNED_STAGE) power-sources final-timing
+signoff: $(SIGNED_STAGE) power-sources final-timing $(if $(GRADE),grade-design)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full \
 		|| status=1; \

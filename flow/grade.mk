@@ -1,14 +1,24 @@
-# 150 GS/S GRADE
-# The grade has release 1.1's RTL, so its design description is release 1.1's with the clocks of
-# the grade's limits and the grade's SDC.
-GRADE_DIR = $(BUILD_DIR)/grade_150
-
+# CLOCK GRADES
+# A grade has release 1.1's RTL, so its design description is release 1.1's with the clocks of the
+# grade's limits and the grade's SDC. Without GRADE, these targets run for the 150 GS/s grade in its
+# folder under the release build folder.
 .PHONY: grade-design ci-grade
 
+ifneq ($(GRADE),)
 grade-design: eco-rtl
-	$(call stage,grade_150,$(GRADE_DIR)/design.json,$(ECO_RTL)/design.json signoff/amxeq_slice_150.limits.toml scripts/grade_design.py,,\
-		python3 scripts/grade_design.py $(ECO_RTL)/design.json signoff/amxeq_slice_150.limits.toml \
-			constraints/grade_150/func.sdc $(GRADE_DIR)/design.json)
+	$(call stage,.,$(BUILD_DIR)/design.json,$(ECO_RTL)/design.json signoff/amxeq_slice_$(GRADE).limits.toml scripts/grade_design.py,,\
+		python3 scripts/grade_design.py $(ECO_RTL)/design.json signoff/amxeq_slice_$(GRADE).limits.toml \
+			constraints/grade_$(GRADE)/func.sdc $(BUILD_DIR)/design.json)
 
-ci-grade: grade-design
-	signoff run signoff/amxeq_slice_150.toml --only lock,design,bench --out $(CI_DIR)/grade_150
+# CI: the function checks at the grade's clocks, the flow through global placement with the flow
+# checks and release 1.1's pins, and the early sign-off check on that placement.
+ci-grade: grade-design global_place
+	@mkdir -p $(CI_DIR); status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function || status=1; \
+	$(MAKE) --no-print-directory ci-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/global_place.odb --out $(CI_DIR)/early || status=1; \
+	exit $$status
+else
+grade-design ci-grade:
+	@$(MAKE) --no-print-directory GRADE=150 BUILD_ROOT=$(BUILD_DIR) $@
+endif

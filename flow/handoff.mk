@@ -19,6 +19,7 @@ handoff-views:
 		$(OPENROAD) scripts/check_views.tcl > $(BUILD_DIR)/handoff_checks/check_views.log 2>&1 || status=1; \
 	sed -n '/^check /,$$p' $(BUILD_DIR)/handoff_checks/check_views.log; \
 	LANE_SPLIT=$(if $(filter 1.0,$(RELEASE)),0,1) VIEWS_DIR=$(HANDOFF) LANE_DIR=$(BUILD_DIR)/handoff_checks \
+		$(if $(GRADE),LANE_PERIOD=$(GRADE_PERIOD_PS) LANE_BUDGETS="$(GRADE_LANE_BUDGETS)") \
 		$(STA) scripts/lane_compose.tcl > $(BUILD_DIR)/handoff_checks/lane_compose.log 2>&1 || status=1; \
 	sed -n '/^lane pair /,$$p' $(BUILD_DIR)/handoff_checks/lane_compose.log; \
 	[ $$status -eq 0 ] || { echo "handoff: a check failed, see $(BUILD_DIR)/handoff_checks"; exit 1; }
