@@ -661,4 +661,73 @@ than that cannot complete. Its words after ``ACCUM_START`` are dropped and
 counted in ``DROP_COUNT``, and ``STATUS.COMPLETE`` stays 0.
 
 The grade's sign-off configuration is ``signoff/amxeq_slice_150.toml`` with
-the SDC under ``constraints/grade_150``. Its layout is not built yet.
+the SDC under ``constraints/grade_150``. ``make signoff GRADE=150`` builds it
+in ``build/grade_150`` from synthesis on, with the release scripts and the
+grade's own steps in ``flow/grade_150``.
+
+Timing plan of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade synthesizes release 1.1's RTL unchanged. Its netlist at 853.3 ps is
+the one synthesized at 914.3 ps, cell for cell (39,211 standard cells,
+5,142.7 um2, 17 macros), so the starting utilization stays 54.01% in release
+1.1's core.
+
+We read where the time goes on the first placement at 853.3 ps with the
+release scripts (``scripts/path_classes.tcl``, SS, func, ideal clocks, scan
+flip-flops, clock gates, OCV and uncertainty). The worst setup slack was
+-118.3 ps, with 1,056 endpoints under +10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Endpoints under +10 ps
+     - Worst (ps)
+     - Worst path
+   * - multipliers and FIR adders
+     - 426
+     - -118.3
+     - window register to an FIR product register (8 x 10 multiply)
+   * - gradient chain adder
+     - 11
+     - -75.3
+     - ``u_chain.in_valid`` to ``chain_out_data``
+   * - port paths
+     - 497
+     - -65.3
+     - ``win_valid`` to the working and active coefficients and their
+       clock-gate enables
+   * - coefficient update
+     - 120
+     - -35.0
+     - ``u_coef.current`` to ``u_cfg.working``
+   * - SRAM read, SRAM inputs, accumulator loops, ``cfg_clk`` to ``core_clk``
+     - 0
+     - above +10
+     - 
+
+The release placement repairs setup with ``scan_en`` free, so that the
+later hold repair sees the shift paths. At 853.3 ps the scan enable's chain
+of slew buffers to the SE pins (about 730 ps) then has the worst slack in the
+flow's view (-128 ps) and repair stops on it. In use ``scan_en`` is static, and
+``func`` holds it at 0. The grade's placement step therefore repairs setup
+again with ``scan_en`` at 0, as the tree and routing stages already do.
+
+The fix for each class follows from that.
+
+- Multipliers, FIR adders, the chain adder and the coefficient update are
+  sized, and SLVT is allowed on them in that repair. The second placement
+  reached +8.8 ps with two endpoints under +10 ps and 2.6% SLVT (limit 25%).
+  The FIR is not retimed and no RTL changes.
+- The ``win_valid`` paths already meet the port only through ``load_hit``,
+  a flag decoded from registered state, and one gate before the load tree.
+  They close by sizing in the same repair.
+- The SRAM and accumulator groups keep release 1.1's offsets: SRAM clock
+  pins early by 50 ps at SS and 40 ps at FF, each lane's accumulator branch
+  late by 30 ps at SS and 7 ps at FF. No new offset is planned, since no path
+  through them is under +10 ps at placement. Their hold cost at FF is read
+  from the tree stage (hold buffers at most 10% of standard-cell area).
+
+The first full build starts when placed timing at SS is at -29 ps or better,
+since release 1.1 gained 39.1 ps between placement and sign-off.
