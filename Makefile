@@ -1,14 +1,16 @@
 # A clock grade (GRADE=150) builds in a folder of its own under the release build folder, BUILD_ROOT.
 GRADE       ?=
 BUILD_ROOT  ?= build
+# Its folder and netlist override what a caller's command line or environment gives.
 ifeq ($(GRADE),)
 BUILD_DIR   ?= $(BUILD_ROOT)
+NETLIST     ?= $(BUILD_DIR)/synth/amxeq_slice.v
 else
-BUILD_DIR   := $(BUILD_ROOT)/grade_$(GRADE)
+override BUILD_DIR := $(BUILD_ROOT)/grade_$(GRADE)
+override NETLIST   := $(BUILD_DIR)/synth/amxeq_slice.v
 endif
 NUM_THREADS ?= 8
 TAPS        ?= 6
-NETLIST     ?= $(BUILD_DIR)/synth/amxeq_slice.v
 
 export BUILD_DIR NUM_THREADS TAPS NETLIST
 export TMPDIR ?= /tmp
@@ -24,11 +26,15 @@ SETUP    = flow/setup.tcl $(SDC)
 # which sets the grade's clocks and budgets ahead of the script and runs the grade's own steps for it
 # after it (flow/grade_GRADE). The grade's stages hash those files too; the release stages' inputs stay
 # as they are.
+# Sign-off runs with the PATH as it was given, so that its own sessions never meet the wrapper.
+SIGNOFF_RUN = signoff run
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 export GRADE
 export GRADE_BUDGETS := $(CURDIR)/constraints/grade_$(GRADE)/budgets.tcl
-export PATH := $(CURDIR)/flow/grade_bin:$(PATH)
+BASE_PATH := $(subst $(CURDIR)/flow/grade_bin:,,$(PATH))
+export PATH := $(CURDIR)/flow/grade_bin:$(BASE_PATH)
+SIGNOFF_RUN = env PATH=$(BASE_PATH) signoff run -D build=$(BUILD_DIR)
 SDC += $(wildcard constraints/grade_$(GRADE)/* flow/grade_$(GRADE)/*.tcl) flow/grade_bin/openroad flow/grade_bin/grade_run.tcl
 endif
 
@@ -219,7 +225,7 @@ ci-formal:
 	grep -E "DONE \(FAIL, rc=0\)" $(CI_DIR)/chain_eco_short_reset.log
 
 ci-function: $(if $(filter 1.0,$(RELEASE)),,eco-rtl)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 # The flow up to placement is release 1.0's.
 ci-early: global_place
@@ -241,9 +247,9 @@ power-sources: $(SIGNED_STAGE)
 
 signoff: $(SIGNED_STAGE) power-sources final-timing $(if $(GRADE),grade-design)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -D final=$(SIGNED) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full \
 		|| status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D final=$(SIGNED) -D power_corner=FF --only power,ir \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -D final=$(SIGNED) -D power_corner=FF --only power,ir \
 		--out $(BUILD_DIR)/signoff/ir_ff || status=1; \
 	FINAL_DIR=$(SIGNED) $(OPENROAD) scripts/check_clocks.tcl || status=1; \
 	FINAL_DB=$(SIGNED)/amxeq_slice.odb $(OPENROAD) scripts/check_cells.tcl || status=1; \

@@ -465,3 +465,114 @@ before the grade is built. Release 1.1 is left as it was.
        (8,472 words, 280 of them repeats) and reaches ``COMPLETE``; both
        ``+test=twoblocks`` runs send 4 and 3 words more, which are dropped
        and counted in ``DROP_COUNT``
+   * - G5
+     - The testbench fixes the window latency at 6 cycles and the chain
+       latency at 2, so a stage cannot be added. The FIR products, at
+       -20.9 ps placed in release 1.1, were expected near -80 ps at
+       853.3 ps, and skew cannot lend across the adder levels.
+     - serious
+     - Planned from the grade's placements. The products read -118.3 ps
+       with the release placement stage, whose setup repair stopped on the
+       scan-enable paths, and +8.8 ps once the grade's placement step
+       repaired with ``scan_en`` at 0 (2.6% SLVT). The FIR is not retimed,
+       so no RTL changes and no proof is needed.
+     - class tables of trials 1 and 2 (``runs/grade_150.rst``), the
+       grade's sign-off timing
+   * - G6
+     - The accumulator ring keeps its add on one late branch, so no offset
+       helps it. The product into the ring and ``win_valid`` into the
+       active coefficients were expected to go negative, with little
+       insertion left for a later branch and FF hold near +5 ps.
+     - serious
+     - No accumulator endpoint is under +10 ps at either placement, so
+       release 1.1's offsets stay and no new one is planned. The set load
+       is already decoded from registered state (``load_hit``), and
+       ``win_valid`` passes one gate before the load tree, which the
+       repairs size.
+     - class tables after placement and after the tree, the skew report
+       at SS and FF, the grade's sign-off timing
+   * - G7
+     - The slot is fixed. At 54% starting utilization in the 38,215 um2
+       core, with half a point of tolerance, the cells can grow by about
+       190 um2, and a carry-save split of the FIR products adds about
+       250 um2.
+     - minor
+     - The grade's netlist is release 1.1's cell for cell (5,142.7 um2),
+       so the starting utilization is 54.28%. Speed comes from sizing and
+       threshold voltage.
+     - ``scripts/check_floorplan.tcl`` on the grade (CI and sign-off)
+   * - G8
+     - Release 1.1 gained 39.1 ps from placement to sign-off, so a build
+       that starts at -42.7 ps placed would end near -3.6 ps. CI with only
+       lock, design and bench lets a surviving mutant or an unmatched
+       constraint of the grade land.
+     - serious
+     - The full build starts only at -29 ps placed or better (trial 2:
+       +8.8 ps). CI's grade step adds mutants and coverage at 853.3 ps,
+       the flow through global placement with its checks and pins, and
+       ``--early``. The grade shares release 1.1's RTL, so the proofs in
+       CI cover it.
+     - ``make ci`` (``ci-grade``)
+
+Review of the grade's timing plan
+---------------------------------
+
+The grade's timing plan (specification, section "Timing plan of the grade")
+and its make and flow wiring were read against the grade's placements by a
+reviewer who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - ``make ci`` starts the grade from a sub-make that inherits the
+       release's exported ``NETLIST`` (``build/synth/amxeq_slice.v``). The
+       grade's floorplan then has no synthesis prerequisite and places
+       release 1.0's netlist (37,907 cells) in a warm build folder, or finds
+       no netlist on a clean clone.
+     - serious
+     - A grade overrides ``BUILD_DIR`` and ``NETLIST`` whatever the caller
+       gives.
+     - ``.ci/run`` on a clean clone
+   * - P2
+     - ``flow/grade_bin/openroad`` took its own folder off ``PATH``, so
+       the sessions that ``scripts/check_clocks.tcl`` and
+       ``scripts/check_views.tcl`` start themselves ran at 914.3 ps (shown
+       with a script that starts itself once more). None of their figures
+       depends on the period yet.
+     - minor
+     - The wrapper finds the real openroad without changing ``PATH``.
+       ``signoff`` runs with the ``PATH`` as given, so its own sessions
+       never pass through the wrapper.
+     - ``scripts/grade_sessions.tcl`` in ``ci-grade``; fails without the
+       wrapper
+   * - P3
+     - A ``BUILD_DIR`` on the command line put the grade into the release
+       folder, and ``signoff/amxeq_slice_150.toml`` fixed the paths of the
+       design description and netlist, so another folder's files were
+       judged.
+     - minor
+     - The grade's folder is an override, and make gives sign-off the
+       folder (``-D build``), which the design and netlist paths use.
+     - ``make ci BUILD_DIR=...`` on a clean clone
+   * - P4
+     - The plan gave the starting utilization as 54.01%, which is release
+       1.0's netlist. The grade places release 1.1's, 54.28%.
+     - minor
+     - The plan states 54.28%.
+     - ``scripts/check_floorplan.tcl`` on the grade
+   * - P5
+     - The plan put the flow's worst scan-enable path at about 730 ps of
+       buffers. It ends on a ``mon_clk`` flop over an edge pair 426.7 ps
+       apart, which exists only at 853.3 ps, and the class table left out
+       two endpoints.
+     - minor
+     - The plan gives both scan-enable paths and the full table. The fix,
+       repair with ``scan_en`` at 0, stands.
+     - ``scripts/path_classes.tcl`` totals against the table

@@ -670,8 +670,8 @@ Timing plan of the grade
 
 The grade synthesizes release 1.1's RTL unchanged. Its netlist at 853.3 ps is
 the one synthesized at 914.3 ps, cell for cell (39,211 standard cells,
-5,142.7 um2, 17 macros), so the starting utilization stays 54.01% in release
-1.1's core.
+5,142.7 um2, 17 macros), so the starting utilization is release 1.1's,
+(5,142.7 + 15,600.9) / 38,214.8 = 54.28%, within half a point of 54%.
 
 We read where the time goes on the first placement at 853.3 ps with the
 release scripts (``scripts/path_classes.tcl``, SS, func, ideal clocks, scan
@@ -702,24 +702,37 @@ flip-flops, clock gates, OCV and uncertainty). The worst setup slack was
      - 120
      - -35.0
      - ``u_coef.current`` to ``u_cfg.working``
+   * - other
+     - 2
+     - +6.1
+     - ``capture_base`` to the loopback state register
    * - SRAM read, SRAM inputs, accumulator loops, ``cfg_clk`` to ``core_clk``
      - 0
      - above +10
      - 
 
 The release placement repairs setup with ``scan_en`` free, so that the
-later hold repair sees the shift paths. At 853.3 ps the scan enable's chain
-of slew buffers to the SE pins (about 730 ps) then has the worst slack in the
-flow's view (-128 ps) and repair stops on it. In use ``scan_en`` is static, and
+later hold repair sees the shift paths. At 853.3 ps the scan enable's paths to
+the SE pins then have the worst slacks in the flow's view, and repair stops on
+them. The worst (-128.1 ps) ends on a ``mon_clk`` flop, timed over an edge
+pair 426.7 ps apart that exists only because 6,400 / 853.333 = 7.5 (at
+914.3 ps the ratio is exactly 7). The worst on ``core_clk`` is -123.3 ps,
+864.8 ps through a chain of slew buffers. In use ``scan_en`` is static, and
 ``func`` holds it at 0. The grade's placement step therefore repairs setup
 again with ``scan_en`` at 0, as the tree and routing stages already do.
 
 The fix for each class follows from that.
 
 - Multipliers, FIR adders, the chain adder and the coefficient update are
-  sized, and SLVT is allowed on them in that repair. The second placement
-  reached +8.8 ps with two endpoints under +10 ps and 2.6% SLVT (limit 25%).
-  The FIR is not retimed and no RTL changes.
+  sized, and SLVT is allowed on them in that repair. The second placement,
+  repaired to a margin of 10 ps, reached +8.8 ps with two endpoints under
+  +10 ps and 2.6% SLVT (limit 25%). The tree then took about 17 ps from the
+  same paths (-8.1 ps after the tree, ``win_valid`` into the coefficient
+  clock gates), and global routing left +1.4 ps, so the placement step
+  repairs to a margin of 45 ps. On the same placement that reached +43.9 ps
+  with 4.8% SLVT, limited by ``win_valid`` into the active coefficients
+  (30 ps gave +30.0 ps with 3.8%). The FIR is not retimed and no RTL
+  changes.
 - The ``win_valid`` paths already meet the port only through ``load_hit``,
   a flag decoded from registered state, and one gate before the load tree.
   They close by sizing in the same repair.

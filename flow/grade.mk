@@ -10,13 +10,16 @@ grade-design: eco-rtl
 		python3 scripts/grade_design.py $(ECO_RTL)/design.json signoff/amxeq_slice_$(GRADE).limits.toml \
 			constraints/grade_$(GRADE)/func.sdc $(BUILD_DIR)/design.json)
 
-# CI: the function checks at the grade's clocks, the flow through global placement with the flow
-# checks and release 1.1's pins, and the early sign-off check on that placement.
+# CI: the grade's clocks in every openroad session, the function checks at the grade's clocks, the
+# flow through global placement with the flow checks and release 1.1's pins, and the early sign-off
+# check on that placement.
 ci-grade: grade-design global_place
 	@mkdir -p $(CI_DIR); status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function || status=1; \
+	GRADE_PERIOD_PS=$(GRADE_PERIOD_PS) openroad -no_init -exit scripts/grade_sessions.tcl 2>&1 | grep '^grade sessions' \
+		| tee $(CI_DIR)/grade_sessions.log; grep -q '^grade sessions: pass' $(CI_DIR)/grade_sessions.log || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function || status=1; \
 	$(MAKE) --no-print-directory ci-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/global_place.odb --out $(CI_DIR)/early || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/global_place.odb --out $(CI_DIR)/early || status=1; \
 	exit $$status
 else
 grade-design ci-grade:

@@ -6,18 +6,22 @@
 # scan_en is held at 0 as in the func mode; uncertainty, OCV derates, scan flip-flops and clock
 # gates are all in, as the release constraints give them (a grade's through flow/grade_bin).
 set stage_input $::env(CLASS_DB)
+set propagated [expr {[info exists ::env(CLASS_PROPAGATED)] || [info exists ::env(CLASS_SPEF)]}]
+if {$propagated} {
+    # Port budgets count from the mean clock arrival once the tree is built
+    set ::clock_tree_built 1
+}
 source flow/setup.tcl
 set bound [expr {[info exists ::env(CLASS_BOUND)] ? $::env(CLASS_BOUND) : 10.0}]
 set out [expr {[info exists ::env(CLASS_OUT)] ? $::env(CLASS_OUT) : "$build_dir/path_classes.txt"}]
 
 set_case_analysis 0 [get_ports scan_en]
-if {[info exists ::env(CLASS_SPEF)]} {
+if {$propagated} {
     set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(CLASS_SPEF)]} {
     read_spef -corner ss $::env(CLASS_SPEF)
 } else {
-    if {[info exists ::env(CLASS_PROPAGATED)]} {
-        set_propagated_clock [all_clocks]
-    }
     estimate_parasitics -placement
 }
 

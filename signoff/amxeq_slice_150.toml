@@ -1,8 +1,9 @@
 include = ["signoff/amxeq_slice_150.limits.toml", "$power_sources", "signoff/amxeq_slice.common.toml"]
-design = "build/grade_150/design.json"  # release 1.1's RTL at the grade's clocks, written by make grade-design
+design = "$build/design.json"    # release 1.1's RTL at the grade's clocks, written by make grade-design
 
 [vars]
-final = "build/grade_150/final"   # folder of the grade's final database and GDS
+build = "build/grade_150"         # the grade's build folder, which make gives
+final = "build/grade_150/eco_final"  # folder of the grade's signed database and GDS, which make gives
 power_sources = "signoff/power_sources.toml"
 power_corner = "SS"                # the drop is judged at SS here and at FF by a run with -D power_corner=FF
 
@@ -18,6 +19,6 @@ name = "shift"
 sdc = ["constraints/grade_150/shift.sdc"]
 
 [files]
-synth = "build/grade_150/synth/amxeq_slice.v"
+synth = "$build/synth/amxeq_slice.v"
 odb = "$final/amxeq_slice.odb"
 gds = "$final/amxeq_slice.gds"

@@ -1,12 +1,13 @@
 # SETUP REPAIR IN THE FUNCTIONAL MODE
 # The release step repairs setup with scan_en free. At the grade's period its worst paths are then
-# the scan enable's slew-buffer chain to the SE pins (about 730 ps), which only shift uses, at 10 ns,
-# and repair stops on them with the FIR products 118 ps short. scan_en is held at 0 here, as in func
-# and in the later stages' repairs.
+# the scan enable's paths to the SE pins, which only shift uses, at 10 ns, and repair stops on them
+# with the FIR products 118 ps short. scan_en is held at 0 here, as in func and in the later
+# stages' repairs. The margin of 45 ps leaves the tree room to take as much as it did in the
+# third trial (+8.8 ps placed, -8.1 ps after the tree) and still meet +10 ps.
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
-repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 45
 set_dont_use $slvt_cells
 
 # DETAILED PLACEMENT
