@@ -729,9 +729,11 @@ The fix for each class follows from that.
   +10 ps and 2.6% SLVT (limit 25%). The tree then took about 17 ps from the
   same paths (-8.1 ps after the tree, ``win_valid`` into the coefficient
   clock gates), and global routing left +1.4 ps, so the placement step
-  repairs to a margin of 45 ps. On the same placement that reached +43.9 ps
-  with 4.8% SLVT, limited by ``win_valid`` into the active coefficients
-  (30 ps gave +30.0 ps with 3.8%). The FIR is not retimed and no RTL
+  repairs to a margin of 45 ps. Run again on the second placement, such a
+  repair reached +43.9 ps with 4.8% SLVT, limited by ``win_valid`` into the
+  active coefficients (30 ps gave +30.0 ps with 3.8%). Run once from the
+  release placement, as the step does, it stopped at +12.9 ps with 7.8% SLVT
+  and 379 endpoints under the margin. The FIR is not retimed and no RTL
   changes.
 - The ``win_valid`` paths already meet the port only through ``load_hit``,
   a flag decoded from registered state, and one gate before the load tree.
