@@ -23,9 +23,9 @@ SETUP    = flow/setup.tcl $(SDC)
 
 # CLOCK GRADE
 # Every openroad session of a grade, the checks' sub-sessions too, goes through flow/grade_bin/openroad,
-# which sets the grade's clocks and budgets ahead of the script and runs the grade's own steps for it
-# after it (flow/grade_GRADE). The grade's stages hash those files too; the release stages' inputs stay
-# as they are.
+# which sets the grade's clocks and budgets ahead of the script and runs the grade's own step for it
+# after it (flow/grade_GRADE/NAME.tcl). The grade's stages hash the budgets and the wrapper, and a
+# stage with a grade step hashes that step too; the release stages' inputs stay as they are.
 # Sign-off runs with the PATH as it was given, so that its own sessions never meet the wrapper.
 SIGNOFF_RUN = signoff run
 ifneq ($(GRADE),)
@@ -35,8 +35,11 @@ export GRADE_BUDGETS := $(CURDIR)/constraints/grade_$(GRADE)/budgets.tcl
 BASE_PATH := $(subst $(CURDIR)/flow/grade_bin:,,$(PATH))
 export PATH := $(CURDIR)/flow/grade_bin:$(BASE_PATH)
 SIGNOFF_RUN = env PATH=$(BASE_PATH) signoff run -D build=$(BUILD_DIR)
-SDC += $(wildcard constraints/grade_$(GRADE)/* flow/grade_$(GRADE)/*.tcl) flow/grade_bin/openroad flow/grade_bin/grade_run.tcl
+SDC += $(wildcard constraints/grade_$(GRADE)/*) flow/grade_bin/openroad flow/grade_bin/grade_run.tcl
 endif
+
+# $(call grade_step,NAME): the grade's own step for flow/NAME.tcl, an input of that stage only
+grade_step = $(if $(GRADE),$(wildcard flow/grade_$(GRADE)/$(1).tcl))
 
 # $(call openroad,STAGE,SCRIPT): one session, its log beside the stage's database
 openroad = $(OPENROAD) $(2) > $(BUILD_DIR)/$(1)/$(basename $(notdir $(2))).log 2>&1 \
@@ -120,7 +123,7 @@ global_place: pdn
 		$(call openroad,place,flow/global_place.tcl))
 
 place: global_place
-	$(call stage,place,$(BUILD_DIR)/place/place.odb,$(BUILD_DIR)/place/global_place.odb $(SETUP) flow/place.tcl,,\
+	$(call stage,place,$(BUILD_DIR)/place/place.odb,$(BUILD_DIR)/place/global_place.odb $(SETUP) flow/place.tcl $(call grade_step,place),,\
 		$(call openroad,place,flow/place.tcl))
 
 # CI
@@ -279,4 +282,4 @@ pictures:
 worst-paths:
 	@[ -n "$(RUN)" ] || { echo "worst-paths: give RUN, the name of the run"; exit 1; }
 	python3 scripts/worst_paths.py "$(RUN)" $(SIGNED) > $(BUILD_DIR)/worst_paths.txt
-	cp $(BUILD_DIR)/worst_paths.txt runs/worst_paths.txt
+	cp $(BUILD_DIR)/worst_paths.txt runs/worst_paths$(if $(GRADE),_grade_$(GRADE)).txt
