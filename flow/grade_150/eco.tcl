@@ -3,8 +3,11 @@
 # active flops through a subtree of its own, and the port budget of win_valid counts from the mean.
 # Its enable, rst | reload | (load_hit & win_valid), came through the shared load_apply logic near
 # load_hit, 80 um from the pin. The gate gets a copy of that enable built beside it, where
-# win_valid passes only its input buffer and one AO21. The copy's reset term is the reset
-# synchronizer's own function, not reset = test_mode ? ~core_rst_n : ~stage2.
+# win_valid passes only its input buffer and one AO21. The copy builds its reset term from the reset
+# synchronizer's function, rst = test_mode ? ~core_rst_n : ~stage2, out of the ports and the second
+# stage's register, and takes load_hit and reload from their registers' QN (each register's D is its
+# true next value, so QN is the complement). Sign-off's equivalence check of the routed netlist
+# against the RTL covers the copy.
 set block [ord::get_db_block]
 
 proc port_net {port} {
