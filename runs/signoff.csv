@@ -16,6 +16,23 @@ amxeq_slice,setup_slack_ns,0.018218
 amxeq_slice,synth_cells,37907
 amxeq_slice,timed_endpoints,22438
 amxeq_slice,wire_length_um,382894
+amxeq_slice_150,bench_chain_latency_cycles,2
+amxeq_slice_150,bench_lms_block_cycles,24586
+amxeq_slice_150,bench_samples_per_cycle,4
+amxeq_slice_150,bench_window_latency_cycles,6
+amxeq_slice_150,cell_area_um2,6550.95
+amxeq_slice_150,core_area_um2,38214.8
+amxeq_slice_150,die_area_um2,39999.4
+amxeq_slice_150,excepted_endpoints,154
+amxeq_slice_150,exceptions,22
+amxeq_slice_150,hold_slack_ns,0.011428
+amxeq_slice_150,max_delays_ns,10.8533
+amxeq_slice_150,period_ns,0.853333
+amxeq_slice_150,power_mw,155.032
+amxeq_slice_150,setup_slack_ns,0.01217
+amxeq_slice_150,synth_cells,39211
+amxeq_slice_150,timed_endpoints,22438
+amxeq_slice_150,wire_length_um,396184
 amxeq_slice_eco,bench_chain_latency_cycles,2
 amxeq_slice_eco,bench_lms_block_cycles,24586
 amxeq_slice_eco,bench_samples_per_cycle,4
