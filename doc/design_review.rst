@@ -576,3 +576,39 @@ reviewer who had no part in them.
      - The plan gives both scan-enable paths and the full table. The fix,
        repair with ``scan_en`` at 0, stands.
      - ``scripts/path_classes.tcl`` totals against the table
+
+Findings of the grade's closure
+-------------------------------
+
+Found in the grade's routed builds, after the plan's review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The clock-gating check of the active coefficients' gate from
+       ``win_valid`` keeps under the +10 ps margin however much placement
+       margin is given (+7.2 ps at 10 ps, +7.3 ps at 45 ps). The gate drives
+       240 registers through its own subtree, so its clock pin comes about
+       160 ps before the mean arrival from which the port budget counts, and
+       its enable came through the shared ``load_apply`` logic 80 um away.
+     - serious (the grade's setup margin)
+     - The grade's ECO step builds a copy of the enable,
+       ``rst | reload | (load_hit & win_valid)``, beside the gate from the
+       ports and the registers' outputs; the function is unchanged.
+     - recorded run (dbe06ee): gate check +189.9 ps, ``func`` setup at SS
+       +12.2 ps; sign-off's equivalence check of the routed netlist
+   * - C2
+     - The first version of that copy put every new gate at the clock gate,
+       so the second reset stage's output drove an 80 um wire alone
+       (416 ps slew) and ``func`` at SS fell to -127 ps.
+     - serious (found before it landed)
+     - Each early gate sits at the driver of its first input; only the
+       gates' own outputs cross to the clock gate.
+     - the same recorded run

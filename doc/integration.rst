@@ -243,6 +243,53 @@ The chain needs no wire of its own, because the chain pins face each other
 across the abutment (see Pins and layers). The composition above therefore
 holds for abutted slices as they are.
 
+At the 150 GS/s grade the same composition runs with ``LANE_PERIOD`` of
+853.333 ps and the grade's budgets (``LANE_BUDGETS``), on the grade's views
+from its recorded run (commit dbe06ee).
+
+.. list-table:: Lane composition on the views of the 150 GS/s grade
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Figure
+   * - chain budgets 298.7 + 298.7 ps with 30 ps skew and uncertainty
+     - setup SS
+     - 653.0 of 853.3 ps, +200.3 ps
+   * - west ``chain_out`` valid after its mean arrival
+     - setup SS
+     - 167.4 ps (budget 298.7 ps)
+   * - east ``chain_in`` needs its data before its mean edge
+     - setup SS
+     - 238.8 ps (budget 298.7 ps)
+   * - chain, west to east, 30 ps skew
+     - setup SS
+     - +398.2 ps
+   * - chain, west to east, 30 ps skew
+     - hold FF
+     - +36.5 ps
+   * - north ``win_*`` at 383 ps
+     - setup SS
+     - +45.6 ps
+   * - north ``gtot_*`` at 467 ps
+     - setup SS
+     - +95.1 ps
+   * - south ``dac_*`` at 341 ps
+     - setup SS
+     - +135.8 ps
+   * - north ``win_*`` at 0 ps
+     - hold FF
+     - +26.1 ps
+   * - north ``gtot_*`` at 0 ps
+     - hold FF
+     - +36.0 ps
+   * - south ``dac_*`` at 0 ps
+     - hold FF
+     - +61.0 ps
+
+The grade's slice drops into release 1.1's slot: its LEF matches release
+1.1's pin table in all 420 pins (``scripts/compare_pins.py``).
+
 Hold margin for flat timing
 ---------------------------
 
@@ -339,6 +386,38 @@ needs its own share of the chip's budget.
 
 Both figures are for ``VDD``, the worse rail (``VSS`` drops 1.58% at SS and
 1.16% at FF). They rest on the assumed macro power, so they are estimates.
+
+The 150 GS/s grade assumes the macro power scaled with the clock, 6.43 mW per
+``fakeram_256x128``, 2.68 mW per ``fakeram7_256x32`` and 3.21 mW for the
+``fakeram7_64x256``, 76.1 mW in all. In the grade's recorded run
+(``make GRADE=150 signoff``, commit dbe06ee) the slice draws 155.0 mW at SS
+(about 246 mA per rail at 0.63 V) and 167.5 mW at FF, with the same sources
+and supply pins as release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, grade 150
+     - Slice's own drop, ``VDD``
+     - ``VSS``
+     - Limit
+     - Left for the lane grid
+     - Source
+   * - SS
+     - 2.05% (12.9 mV)
+     - 1.68% (10.6 mV)
+     - 3%
+     - 0.95%
+     - sign-off run, estimate
+   * - FF
+     - 1.61% (12.4 mV)
+     - 1.23% (9.5 mV)
+     - 3%
+     - 1.39%
+     - FF drop run, estimate
+
+At the grade the lane grid keeps 0.95% of the supply at SS, against 1.09%
+beside release 1.1.
 
 Hand-off views
 --------------

@@ -361,3 +361,90 @@ buffers (BUFx16f at the root and trunk, BUFx12 and BUFx16f below). RVT and
 LVT trees came out at a mean of 384 ps and 289 ps at SS, which leaves no room
 under 350 ps for a late group (figures from the tree trials, not rerun on
 this database).
+
+150 GS/s grade
+--------------
+
+The grade keeps release 1.1's schedule, ``flow/skew_schedule.csv`` as it
+stands, on its own tree: no path through an SRAM or an accumulator ring was
+under +10 ps at its placement (specification, section "Timing plan of the
+grade"). The figures below come from ``scripts/check_clocks.tcl`` in the
+grade's recorded run (``make GRADE=150 signoff``, commit dbe06ee, on its
+``eco_final`` database), one session for each mode and corner; ``func`` and
+``shift`` read the same. Rows of ``sram_early`` are estimates, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Planned SS
+     - As routed SS
+     - Largest sink SS
+     - Planned FF
+     - As routed FF
+     - Largest sink FF
+   * - ``sram_early``
+     - -50.0 ps
+     - -42.6 ps
+     - 61.6 ps
+     - -40.0 ps
+     - -34.9 ps
+     - 48.5 ps
+   * - ``acc_late_g0``
+     - +30.0 ps
+     - +27.5 ps
+     - 29.9 ps
+     - +7.0 ps
+     - +6.9 ps
+     - 9.6 ps
+   * - ``acc_late_g1``
+     - +30.0 ps
+     - +33.3 ps
+     - 37.1 ps
+     - +7.0 ps
+     - +6.9 ps
+     - 11.1 ps
+   * - ``acc_late_g2``
+     - +30.0 ps
+     - +33.1 ps
+     - 36.1 ps
+     - +7.0 ps
+     - +7.4 ps
+     - 11.0 ps
+   * - ``acc_late_g3``
+     - +30.0 ps
+     - +34.9 ps
+     - 37.7 ps
+     - +7.0 ps
+     - +8.3 ps
+     - 11.4 ps
+
+Every group lies within 7.4 ps of its plan at SS and 5.1 ps at FF (limit
+15 ps), and no sink is more than 61.6 ps off the reference (limit 100 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, grade 150
+     - SS
+     - FF
+     - Limit
+   * - skew among unscheduled ``core_clk`` and ``cfg_clk`` sinks (3,765)
+     - 61.3 ps
+     - 37.5 ps
+     - 80 ps
+   * - skew among ``mon_clk`` sinks (255)
+     - 5.3 ps
+     - 5.4 ps
+     - 80 ps
+   * - largest insertion delay, scheduled sinks included
+     - 319.9 ps (``gradients[588]``)
+     - 208.2 ps (``u_coef.staging[220]``)
+     - 350 ps
+   * - hold buffers, share of standard-cell area
+     - 3.82% (3,437 cells, 250.6 of 6,551.0 um2)
+     -
+     - 10% (655.1 um2)
+
+The hold cost of the offsets at FF is inside these buffers; hold at FF ends
+at +11.4 ps (sign-off, the recorded run).

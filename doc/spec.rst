@@ -746,3 +746,16 @@ The fix for each class follows from that.
 
 The first full build starts when placed timing at SS is at -29 ps or better,
 since release 1.1 gained 39.1 ps between placement and sign-off.
+
+The routed builds then showed one class that placement margin does not
+reach: the clock-gating check of the active coefficients' gate from
+``win_valid`` (+7.2 ps in trial 3, +7.3 ps with the margin of 45 ps). The gate
+drives its 240 registers through a subtree of its own, so its clock pin comes
+about 160 ps before the mean register arrival from which the port budget
+counts, and its enable, ``rst | reload | (load_hit & win_valid)``, came
+through the shared ``load_apply`` logic 80 um away. The grade's ECO step
+(``flow/grade_150/eco.tcl``) builds a copy of that enable beside the gate from
+the ports and the registers' outputs, with no change of function; sign-off's
+equivalence check covers it. In the recorded run the gate check has
++189.9 ps and ``func`` setup at SS +12.2 ps (run record "150 GS/s grade",
+section "Recorded run").

@@ -117,3 +117,57 @@ macros' typical-only views and is an estimate.
      - 0
      - 47,528 cells, 6,351
      - :doc:`release_1_1_rebuild`
+   * - grade 150 trial 1, ``make GRADE=150 place`` with the release scripts only at 853.3 ps; placed timing missed the trial gate of -29 ps
+     - detailed placement
+     - -118.3
+     - -42,076
+     - not run
+     - 
+     - 
+     - 45,380 cells, 6,078
+     - :doc:`grade_150`
+   * - grade 150 trial 2, the grade's placement step (setup repair with ``scan_en`` at 0, margin 10 ps); passed the trial gate
+     - detailed placement
+     - +8.8
+     - 0
+     - not run
+     - 
+     - 
+     - 
+     - :doc:`grade_150`
+   * - grade 150 trial 3, trial 2's placement through ``make signoff GRADE=150`` (234998a, 2 h 0 min); sign-off passed, the +10 ps setup margin missed at the active coefficients' clock gate
+     - GDS, whole signoff
+     - +7.2
+     - 0
+     - +10.8 ps (FF)
+     - none
+     - 0
+     - 
+     - :doc:`grade_150`
+   * - grade 150 at a placement margin of 45 ps, ``make GRADE=150 signoff`` on a clean clone (c49159d, started 04:45, cut off by the machine's shutdown during the own scripts); sign-off passed, the margin missed again at the same gate
+     - GDS, whole signoff
+     - +7.3
+     - 0
+     - +11.5 ps (FF)
+     - none
+     - 0
+     - 6,550
+     - :doc:`grade_150`
+   * - grade 150, first enable copy (every new gate at the clock gate) on that run's routed database; rejected
+     - ECO and final timing
+     - -127
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`grade_150`
+   * - grade 150 recorded run, ``make GRADE=150 NUM_THREADS=8 signoff`` on a clean clone with an empty build folder (dbe06ee, 1 h 57 min), with the enable copy at the gate; SIGNOFF PASS, every own script passing
+     - GDS, whole signoff
+     - +12.2
+     - 0
+     - +11.4 ps (FF)
+     - none
+     - 0
+     - 49,716 cells, 6,551
+     - :doc:`grade_150`
