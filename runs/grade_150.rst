@@ -3,7 +3,7 @@
 
 The grade is release 1.1's RTL at ``core_clk`` 853.333 ps, built by
 ``make signoff GRADE=150`` in ``build/grade_150`` with the release scripts
-and the grade's own steps (``flow/grade_150``). Every run below is at
+and the grade's own steps (``flow/grade_150``). Every grade run below is at
 8 threads, pinned to 8 cores. Slacks are at SS in ``func`` with OCV and 3%
 setup uncertainty, ideal clocks before the tree. Figures that pass through an
 SRAM rest on its typical-only views and are estimates, as are power and IR
@@ -214,3 +214,44 @@ at the clock gates of ``g_working[21]`` (+13.1 ps) and ``g_working[17]``
 (+13.6 ps). Sign-off's equivalence check of the routed netlist against the
 RTL (``rtl``) passed; as in release 1.1, 994 of its 15,988 compare points,
 the FIR products, rest on 20,000 random cycles rather than a proof.
+
+Release run (release 1.2)
+-------------------------
+
+``make signoff GRADE=150 NUM_THREADS=8 SIGNOFF_FLAGS=--release`` on a clean
+clone of commit c924935, which holds the recorded figures, with an empty
+build folder, pinned to 8 cores, from 08:58 to 10:45 (1 h 46 min 37 s).
+The clone stood beside the locked files, so the lock check ran too.
+
+::
+
+   SIGNOFF PASS amxeq_slice_150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed
+   PASS  record       19 of 19 items passed
+
+The FF drop run, ``scripts/check_clocks.tcl``, ``scripts/check_cells.tcl``,
+``scripts/scan_shift.sh``, ``scripts/check_floorplan.tcl``,
+``scripts/compare_pins.py`` (420 of 420), ``scripts/fourstate.sh``, the skew
+report, ``scripts/check_views.tcl`` and ``scripts/lane_compose.tcl`` all
+passed, and make ended with status 0. Every line that these scripts print,
+the twelve slacks of the flow's final timing, the 17 recorded figures and
+the IR drops are the same as in the recorded run, so the recorded run's
+table above stands for release 1.2. Every stage output up to the signed
+database before the ECO (``final``) is byte for byte the recorded run's;
+the ECO's database and GDS differ in their bytes (the ECO's detailed
+routing), with the same wire length, Liberty views and slacks.
+
+The worst paths of this run are in ``runs/worst_paths_grade_150.txt``
+(``make GRADE=150 worst-paths``) and its layout, drawn by
+``scripts/layout_picture.tcl`` (``make pictures``) and scaled to 1,200
+pixels, in ``runs/grade_150_layout.png``.
+
+Release 1.1 unchanged
+---------------------
+
+Release 1.1 was built again from an empty build folder at commit 6fbf02c,
+the commit of its rebuild (``make NUM_THREADS=6 chain-eco`` on a clean
+clone, beside the grade's runs). ``make stage-keys`` in that folder with the
+sources of commit dbe06ee, which holds every flow and make change of the
+grade, gave ``29 stages, 0 keys changed``. The commits after dbe06ee change
+only records and documents.

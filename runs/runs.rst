@@ -171,3 +171,21 @@ macros' typical-only views and is an estimate.
      - 0
      - 49,716 cells, 6,551
      - :doc:`grade_150`
+   * - grade 150 release run, release 1.2, ``make signoff GRADE=150 NUM_THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone with an empty build folder (c924935, 1 h 47 min); SIGNOFF PASS with lock and record (19 of 19), every own script passing
+     - GDS, whole signoff, release
+     - +12.2
+     - 0
+     - +11.4 ps (FF)
+     - none
+     - 0
+     - 49,716 cells, 6,551
+     - :doc:`grade_150`
+   * - release 1.1 rebuilt at 6fbf02c for the stage keys, ``make NUM_THREADS=6 chain-eco`` on a clean clone with an empty build folder; ``make stage-keys`` with dbe06ee's sources: 29 stages, 0 keys changed
+     - ECO database and views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`grade_150`
