@@ -253,5 +253,10 @@ Release 1.1 was built again from an empty build folder at commit 6fbf02c,
 the commit of its rebuild (``make NUM_THREADS=6 chain-eco`` on a clean
 clone, beside the grade's runs). ``make stage-keys`` in that folder with the
 sources of commit dbe06ee, which holds every flow and make change of the
-grade, gave ``29 stages, 0 keys changed``. The commits after dbe06ee change
-only records and documents.
+grade, gave ``29 stages, 0 keys changed``, and so did the sources of c4b7947, the
+commit of this record. The commits after dbe06ee change only records and
+documents.
+
+``.ci/run`` on a clean clone of c4b7947, with an empty HOME and 8 threads,
+passed 7 steps of 7 in 20 min 24 s, the grade's mutants and coverage at
+853.3 ps among them.

@@ -54,7 +54,7 @@ The skew schedule, with each offset's path, reason, planned and as-routed values
 .ci/run
 ```
 
-is the test command, and what CI runs (`make ci`, 24 min 13 s on 8 threads in the run on a clean clone of dbe06ee, with a build beside it): the generated vectors against their generator, the four-state reset simulation, the SBY proofs (mutant 21 equivalent under the clock relation; the patched `grad_chain` equivalent to the released one, and its one-cycle-reset variant failing as it must), `make eco-rtl` and `signoff run signoff/amxeq_slice_eco.toml --only lock,design,bench,mutants,coverage` on the patched RTL, the 150 GS/s grade (`make ci-grade`: every openroad session of the grade at its clock, checked by `scripts/grade_sessions.tcl`; `signoff run signoff/amxeq_slice_150.toml --only lock,design,bench,mutants,coverage`, the same RTL and testbench at 853.3 ps, where the loopback-limit checks are on; the grade's flow through global placement with the flow checks and release 1.1's pins; and `--early` on that placement), the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check and release 1.1's pins (`scripts/compare_pins.py` on the placement's LEF), then `signoff run signoff/amxeq_slice.toml --early` on the placed database. The last line counts the steps that passed and failed.
+is the test command, and what CI runs (`make ci`, 20 min 24 s on 8 threads on a clean clone of c4b7947 with an empty HOME, 7 passed): the generated vectors against their generator, the four-state reset simulation, the SBY proofs (mutant 21 equivalent under the clock relation; the patched `grad_chain` equivalent to the released one, and its one-cycle-reset variant failing as it must), `make eco-rtl` and `signoff run signoff/amxeq_slice_eco.toml --only lock,design,bench,mutants,coverage` on the patched RTL, the 150 GS/s grade (`make ci-grade`: every openroad session of the grade at its clock, checked by `scripts/grade_sessions.tcl`; `signoff run signoff/amxeq_slice_150.toml --only lock,design,bench,mutants,coverage`, the same RTL and testbench at 853.3 ps, where the loopback-limit checks are on; the grade's flow through global placement with the flow checks and release 1.1's pins; and `--early` on that placement), the flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check and release 1.1's pins (`scripts/compare_pins.py` on the placement's LEF), then `signoff run signoff/amxeq_slice.toml --early` on the placed database. The last line counts the steps that passed and failed.
 
 ```
 make signoff
