@@ -1,5 +1,9 @@
 # A clock grade (GRADE=150) builds in a folder of its own under the release build folder, BUILD_ROOT.
+# Release 1.3, the power recovery, is built the same way as the variant lp: make RELEASE=1.3 selects it.
 GRADE       ?=
+ifeq ($(RELEASE),1.3)
+override GRADE := lp
+endif
 BUILD_ROOT  ?= build
 # Its folder and netlist override what a caller's command line or environment gives.
 ifeq ($(GRADE),)
@@ -31,11 +35,15 @@ SIGNOFF_RUN = signoff run
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 export GRADE
-export GRADE_BUDGETS := $(CURDIR)/constraints/grade_$(GRADE)/budgets.tcl
+# A variant with flow settings of its own (flow/grade_GRADE/session.tcl) has every session source
+# them with its clocks and budgets; they are inputs of every stage of that variant.
+GRADE_SESSION = $(wildcard flow/grade_$(GRADE)/session.tcl)
+export GRADE_BUDGETS := $(CURDIR)/$(or $(GRADE_SESSION),constraints/grade_$(GRADE)/budgets.tcl)
 BASE_PATH := $(subst $(CURDIR)/flow/grade_bin:,,$(PATH))
 export PATH := $(CURDIR)/flow/grade_bin:$(BASE_PATH)
 SIGNOFF_RUN = env PATH=$(BASE_PATH) signoff run -D build=$(BUILD_DIR)
 SDC += $(wildcard constraints/grade_$(GRADE)/*) flow/grade_bin/openroad flow/grade_bin/grade_run.tcl
+SDC += $(if $(GRADE_SESSION),$(GRADE_SESSION) $(wildcard flow/grade_$(GRADE)/settings.tcl))
 endif
 
 # $(call grade_step,NAME): the grade's own step for flow/NAME.tcl, an input of that stage only
@@ -192,13 +200,28 @@ CI_DIR = $(BUILD_DIR)/ci
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
-	for step in ci-vectors ci-fourstate ci-formal ci-function ci-grade ci-flow ci-early; do \
+	for step in ci-vectors ci-fourstate ci-formal ci-function ci-variants ci-flow ci-early; do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The 150 GS/s grade and release 1.3 have the same checks (flow/grade.mk, ci-grade), each in its own
+# folder. They run side by side, on 7 threads each, and print their logs one after the other.
+.PHONY: ci-lp ci-variants
+ci-lp:
+	@$(MAKE) --no-print-directory RELEASE=1.3 BUILD_ROOT=$(BUILD_DIR) ci-grade
+
+ci-variants:
+	@mkdir -p $(CI_DIR); \
+	$(MAKE) --no-print-directory NUM_THREADS=7 ci-grade > $(CI_DIR)/ci_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory NUM_THREADS=7 ci-lp > $(CI_DIR)/ci_lp.log 2>&1 & lp=$$!; \
+	wait $$grade; grade_status=$$?; wait $$lp; lp_status=$$?; \
+	echo "-- ci-grade"; cat $(CI_DIR)/ci_grade.log; [ $$grade_status -eq 0 ] || echo "FAILED: ci-grade"; \
+	echo "-- ci-lp"; cat $(CI_DIR)/ci_lp.log; [ $$lp_status -eq 0 ] || echo "FAILED: ci-lp"; \
+	[ $$grade_status -eq 0 ] && [ $$lp_status -eq 0 ]
 
 # Generated vectors must equal what their generator makes now.
 ci-vectors:
