@@ -91,6 +91,12 @@ stage-keys:
 	@awk '{ print $$0, ($$2 == $$3 ? "same" : "changed") }' $(BUILD_DIR)/stage_keys.txt
 	@awk '$$2 != $$3 { changed++ } END { print NR " stages, " changed + 0 " keys changed" }' $(BUILD_DIR)/stage_keys.txt
 
+# A variant's RTL: release 1.1's, laid out by make eco-rtl, unless the variant patches it further
+# (release 1.3, GRADE=lp: make lp-rtl).
+GRADE_RTL        = $(if $(filter lp,$(GRADE)),$(LP_RTL),$(ECO_RTL))
+GRADE_RTL_TARGET = $(if $(filter lp,$(GRADE)),lp-rtl,eco-rtl)
+GRADE_RTL_INPUTS = $(if $(filter lp,$(GRADE)),$(LP_PATCHES))
+
 # SYNTHESIS
 # ABC's target follows the release core period unless a clock grade gives CORE_PERIOD_PS.
 RTL = design.json $(wildcard rtl/*.v)
@@ -102,10 +108,11 @@ synth:
 		$(SYNTH_PERIOD) yosys -c flow/synth.tcl > $(BUILD_DIR)/synth/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth/synth.log; exit 1; })
 else
 # A grade synthesizes release 1.1's RTL, the release RTL with eco/grad_chain.patch, in the patched copy
-# that make eco-rtl lays out, at the grade's core period.
-synth: eco-rtl
-	$(call stage,synth,$(BUILD_DIR)/synth/amxeq_slice.v,$(RTL) $(wildcard flow/synth*.tcl) eco/grad_chain.patch eco/design_json.py,TAPS=$(TAPS) CORE_PERIOD_PS=$(GRADE_PERIOD_PS),\
-		cd $(ECO_RTL)/root && BUILD_DIR=$(abspath $(BUILD_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) yosys -c flow/synth.tcl \
+# that make eco-rtl lays out, at the grade's core period. Release 1.3 synthesizes its own copy, release
+# 1.1's RTL with its power patches (make lp-rtl, power/power.mk).
+synth: $(GRADE_RTL_TARGET)
+	$(call stage,synth,$(BUILD_DIR)/synth/amxeq_slice.v,$(RTL) $(wildcard flow/synth*.tcl) eco/grad_chain.patch eco/design_json.py $(GRADE_RTL_INPUTS),TAPS=$(TAPS) CORE_PERIOD_PS=$(GRADE_PERIOD_PS),\
+		cd $(GRADE_RTL)/root && BUILD_DIR=$(abspath $(BUILD_DIR)) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) yosys -c flow/synth.tcl \
 			> $(abspath $(BUILD_DIR))/synth/synth.log 2>&1 || { tail -20 $(abspath $(BUILD_DIR))/synth/synth.log; exit 1; })
 endif
 
@@ -171,7 +178,7 @@ ifneq ($(GRADE),)
 SIGNOFF_CONFIG = signoff/amxeq_slice_$(GRADE).toml
 SIGNED_NAME    = eco_final
 SIGNED_STAGE   = eco
-SIGNED_RTL     = $(ECO_RTL)/root/rtl
+SIGNED_RTL     = $(GRADE_RTL)/root/rtl
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG = signoff/amxeq_slice.toml
 SIGNED_NAME    = eco_final
@@ -191,6 +198,7 @@ SIGNED = $(BUILD_DIR)/$(SIGNED_NAME)
 -include flow/skew.mk
 -include eco/chain_input.mk
 -include flow/grade.mk
+-include power/power.mk
 
 # LANDING CHECKS
 # Each step runs even when an earlier one failed, and the last line counts them.
@@ -236,7 +244,10 @@ ci-fourstate:
 # Mutant 21 of the coefficient store is equivalent while cfg_clk is core_clk/2 on aligned edges.
 # The grad_chain ECO is equivalent at the ports when every reset lasts two cycles or more. Its
 # short_reset task allows one-cycle resets and must end in a counterexample on a port, which sby
-# reports as rc=0 because the task expects the failure.
+# reports as rc=0 because the task expects the failure. Release 1.3's coef_store, with the clock
+# gates of power/coef_gate.patch, holds the same state and drives the same ports as release 1.1's
+# in every cycle from a common state; its broken task drops a term of a gate's enable and must
+# fail.
 ci-formal:
 	@mkdir -p $(BUILD_DIR)/formal $(CI_DIR)
 	sby -f --prefix $(BUILD_DIR)/formal/mutant21 formal/mutant21.sby > $(CI_DIR)/formal.log 2>&1 \
@@ -249,6 +260,13 @@ ci-formal:
 		|| { tail -20 $(CI_DIR)/chain_eco_short_reset.log; exit 1; }
 	grep -E "failed assertion chain_eco\.port_" $(CI_DIR)/chain_eco_short_reset.log
 	grep -E "DONE \(FAIL, rc=0\)" $(CI_DIR)/chain_eco_short_reset.log
+	sby -f --prefix $(BUILD_DIR)/formal/coef_gate formal/coef_gate.sby prove > $(CI_DIR)/coef_gate.log 2>&1 \
+		|| { tail -20 $(CI_DIR)/coef_gate.log; exit 1; }
+	grep -E "successful proof by k-induction|DONE \(PASS, rc=0\)" $(CI_DIR)/coef_gate.log
+	sby -f --prefix $(BUILD_DIR)/formal/coef_gate formal/coef_gate.sby broken > $(CI_DIR)/coef_gate_broken.log 2>&1 \
+		|| { tail -20 $(CI_DIR)/coef_gate_broken.log; exit 1; }
+	grep -E "failed assertion coef_gate\." $(CI_DIR)/coef_gate_broken.log
+	grep -E "DONE \(FAIL, rc=0\)" $(CI_DIR)/coef_gate_broken.log
 
 ci-function: $(if $(filter 1.0,$(RELEASE)),,eco-rtl)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function

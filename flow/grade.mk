@@ -1,13 +1,13 @@
 # CLOCK GRADES
-# A grade has release 1.1's RTL, so its design description is release 1.1's with the clocks of the
-# grade's limits and the grade's SDC. Without GRADE, these targets run for the 150 GS/s grade in its
+# A grade has release 1.1's RTL (release 1.3 that RTL with its power patches), so its design
+# description is that RTL's with the clocks of the grade's limits and the grade's SDC. Without GRADE, these targets run for the 150 GS/s grade in its
 # folder under the release build folder.
 .PHONY: grade-design ci-grade
 
 ifneq ($(GRADE),)
-grade-design: eco-rtl
-	$(call stage,.,$(BUILD_DIR)/design.json,$(ECO_RTL)/design.json signoff/amxeq_slice_$(GRADE).limits.toml scripts/grade_design.py,,\
-		python3 scripts/grade_design.py $(ECO_RTL)/design.json signoff/amxeq_slice_$(GRADE).limits.toml \
+grade-design: $(GRADE_RTL_TARGET)
+	$(call stage,.,$(BUILD_DIR)/design.json,$(GRADE_RTL)/design.json signoff/amxeq_slice_$(GRADE).limits.toml scripts/grade_design.py,,\
+		python3 scripts/grade_design.py $(GRADE_RTL)/design.json signoff/amxeq_slice_$(GRADE).limits.toml \
 			constraints/grade_$(GRADE)/func.sdc $(BUILD_DIR)/design.json)
 
 # CI: the grade's clocks in every openroad session, the function checks at the grade's clocks, the

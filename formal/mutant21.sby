@@ -26,11 +26,13 @@ smtbmc yices
 read_verilog coef_store_m21.v
 expose coef_store/w:op_write coef_store/w:ram_ce coef_store/w:ram_we coef_store/w:ram_addr coef_store/w:ram_addr_mutant
 read_verilog reset_sync.v cfg_regs.v core_cmd.v
+read_verilog clock_gate.v
 read_verilog -formal mutant21.sv
 prep -top mutant21
 
 [files]
 formal/mutant21.sv
+formal/clock_gate.v
 rtl/coef_store.v
 rtl/reset_sync.v
 rtl/cfg_regs.v
