@@ -82,12 +82,13 @@ define stage
 endef
 
 # STAGE KEYS
-# make stage-keys lists each release stage's key for the present sources beside the key that the
-# build folder recorded, and runs nothing. The folder must hold every stage's output.
+# make stage-keys lists each stage's key of the signed release (RELEASE, GRADE) for the present
+# sources beside the key that the build folder recorded, and runs nothing. The folder must hold every
+# stage's output.
 .PHONY: stage-keys
 stage-keys:
 	@rm -f $(BUILD_DIR)/stage_keys.txt
-	@$(MAKE) --no-print-directory STAGE_KEYS=$(abspath $(BUILD_DIR))/stage_keys.txt chain-eco > /dev/null
+	@$(MAKE) --no-print-directory STAGE_KEYS=$(abspath $(BUILD_DIR))/stage_keys.txt $(SIGNED_STAGE) $(if $(GRADE),grade-design) > /dev/null
 	@awk '{ print $$0, ($$2 == $$3 ? "same" : "changed") }' $(BUILD_DIR)/stage_keys.txt
 	@awk '$$2 != $$3 { changed++ } END { print NR " stages, " changed + 0 " keys changed" }' $(BUILD_DIR)/stage_keys.txt
 

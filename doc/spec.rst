@@ -759,3 +759,211 @@ the ports and the registers' outputs, with no change of function; sign-off's
 equivalence check covers it. In the recorded run the gate check has
 +189.9 ps and ``func`` setup at SS +12.2 ps (run record "150 GS/s grade",
 section "Recorded run").
+
+Power recovery (release 1.3)
+----------------------------
+
+Release 1.3 is release 1.1's slice, at release 1.1's clocks, port budgets,
+die, pins and function, with at most 19.0 mW of standard-cell power on the
+whole workload at SS (sign-off's ``power_mw - macro_power_mw``; release 1.1:
+20.76 mW). Every other target of release 1.1 holds, with setup at least
++10 ps at SS in ``func`` and hold at least +10 ps at FF in both modes. It is
+built from synthesis by ``make RELEASE=1.3`` in ``build/grade_lp`` and signed
+off with ``signoff/amxeq_slice_lp.toml``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check ran on release 1.1's database (a rebuild of commit
+6fbf02c) with the locked workload at SS, TT and FF, and
+``scripts/power_split.py`` grouped its per-instance table by class. Standard
+cells drew 20.76, 24.47 and 32.65 mW; the SRAMs' Liberty part was 52.27 mW at
+each corner, on top of the assumed 71 mW. The classes above 0.3 mW at SS, in
+mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 10 10 10
+
+   * - Class
+     - Cells
+     - SS
+     - TT
+     - FF
+   * - FIR arithmetic (XOR, XNOR, majority cells of the products and sums)
+     - 8,061
+     - 4.29
+     - 5.10
+     - 6.83
+   * - buffers kept from global placement's timing-driven repair
+     - 7,010
+     - 3.00
+     - 3.72
+     - 4.87
+   * - clock-tree leaf buffers (SLVT, BUFx16f and BUFx12)
+     - 290
+     - 2.85
+     - 3.17
+     - 4.58
+   * - other FIR logic
+     - 10,529
+     - 2.50
+     - 2.86
+     - 3.82
+   * - FIR flip-flops
+     - 1,196
+     - 2.34
+     - 2.95
+     - 3.77
+   * - skew-schedule clock cells (SLVT)
+     - 73
+     - 0.79
+     - 0.88
+     - 1.18
+   * - ``coef_store`` flip-flops
+     - 822
+     - 0.67
+     - 0.82
+     - 1.05
+   * - clock-tree upper levels (SLVT)
+     - 76
+     - 0.63
+     - 0.71
+     - 0.98
+   * - LMS flip-flops
+     - 1,006
+     - 0.60
+     - 0.75
+     - 0.96
+   * - capture flip-flops
+     - 410
+     - 0.50
+     - 0.54
+     - 0.71
+   * - hold buffers
+     - 3,440
+     - 0.48
+     - 0.61
+     - 0.80
+   * - top-level register names (accumulators, AXI and status registers)
+     - 507
+     - 0.35
+     - 0.43
+     - 0.55
+
+Leakage is 0.76 mW of the 20.76 at SS (SLVT 0.44, LVT 0.28, RVT 0.03), so
+the goal is a matter of switching and internal power. The run record
+``runs/power_1_3.rst`` has the whole table at the three corners.
+
+Causes
+~~~~~~
+
+- Global placement keeps the buffers of its timing-driven repair. Its timing
+  view there has ideal clocks and reads -1.92 ns, so it buffers 401 nets for
+  slew and then rebuffers the data nets wholesale (6,450 buffers, mostly
+  RVT BUFx2 on the window and product nets, which toggle about every second
+  cycle).
+- The placement's own setup repair runs with ``scan_en`` free. Without the
+  placement's buffers it spends itself on the scan-enable paths into the
+  window registers, which only shift uses, and makes those registers SLVT and
+  up to four times their size.
+- The tree builder puts SLVT BUFx16f on every leaf cluster of up to 30 sinks
+  within 20 um; their internal power is 1.5 of the leaves' 2.85 mW.
+- 496 flip-flops of ``coef_store`` (the 240-bit set write data, the 240-bit
+  staged set and the 16-bit load count) sit on the free clock, and in the
+  workload toggle in under 1% of cycles: 0.51 mW at SS for their clock pins
+  alone, with their share of the leaf buffers on top.
+- The FIR's arithmetic, other logic and flip-flops (9.1 mW) work on every
+  window, since ``win_valid`` is high in 99.3% of the workload's cycles; no
+  lever here changes them.
+
+Levers and trials
+~~~~~~~~~~~~~~~~~
+
+Each physical lever was tried on release 1.1's own netlist and placement
+(trial folders under ``/var/cache``, not kept) through the clock-tree stage,
+and its power estimated with ``scripts/power_estimate.tcl``: sign-off's own
+workload activity for every cell that synthesis made and every register,
+activity propagated by OpenSTA for the cells that the flow adds, placement
+parasitics. On release 1.1's routed database with its SPEF that estimate
+reads 20.75 mW against sign-off's 20.76 (-0.05%); on release 1.1's
+clock-tree database it reads 19.56 mW, so routing, the routing stage's
+repairs and the ECO add 1.19 mW after the tree, which the trials below do
+not see. Savings and slacks are against that 19.56 mW and the tree
+database's own ``func`` setup slack at SS, +1.6 ps with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Lever (trial)
+     - Saving at the tree stage
+     - Cost
+   * - virtual timing-driven repair in global placement (trial gpl)
+     - 0.13 mW
+     - with the release placement's repair, ``func`` setup -54.6 ps at the
+       tree stage: the repair upsized the window registers for the
+       scan-enable paths, and the buffers that the placement's own repairs
+       added in place of the 7,010 took back most of the saving
+   * - LVT BUFx16f on the leaves (trial c1)
+     - 0.45 mW
+     - insertion 9 ps later on the worst sink at SS, setup -2.7 ps on the
+       active gate's enable (+1.6 ps before)
+   * - leaf clusters of 40 sinks within 25 um (trial c2)
+     - 0.27 mW
+     - 742 more hold buffers (3,125 against 2,383) at the tree stage
+   * - SLVT BUFx12 on the leaves (trial c3)
+     - 0.50 mW
+     - setup -8.7 ps, insertion 11 ps later
+   * - ``repair_timing -recover_power 100`` after the tree
+     - 0.10 mW
+     - setup -0.8 ps; 5,186 cells resized, most of them LVT to RVT
+   * - virtual placement repair, setup repair at placement with ``scan_en``
+       at 0, LVT leaves, clusters of 40 within 25 um (trial t2)
+     - 1.09 mW
+     - setup -12.0 ps at the tree stage (placement -0.7 ps, against
+       -20.9 ps in release 1.1), hold at FF +1.6 ps before the routing
+       stage's repair, 2,873 hold buffers
+   * - clock gates on the 496 idle ``coef_store`` registers
+       (RTL patch, not tried physically)
+     - about 0.6 mW expected
+     - their clock pins (0.51 mW) and about a tenth of the leaf buffers,
+       less two gates; gate enables come from registered state
+
+Plan
+~~~~
+
+Release 1.3 takes trial t2's settings and the clock-gate patch: about
+1.09 + 0.6 = 1.7 mW at the tree stage, against the 1.76 mW that the goal
+needs. It leaves the RTL's function, the floorplan, the pins, the skew
+schedule's groups and every flow script of release 1.1 as they are.
+
+- Placement (``flow/grade_lp/settings.tcl``): the timing-driven repair of
+  global placement only weights the nets (``-keep_resize_below_overflow 0``),
+  and the placement's setup repair runs with ``scan_en`` at 0, as the tree
+  and routing stages' repairs already do. Hold repair still sees the shift
+  paths with ``scan_en`` free.
+- Clock tree (same file): LVT BUFx16f on the leaves, clusters of up to 40
+  sinks within 25 um; root and trunk stay SLVT BUFx16f and BUFx12, since an
+  LVT tree throughout would end near the 350 ps insertion limit (an LVT tree
+  measured 30.7 ps later on its mean). A leaf carries at most a third more
+  load, within the half that the clock-pin slew allows (37.3 ps against
+  60 ps at TT in release 1.1). The skew schedule's offsets are planned again
+  by the release scripts from the new cells, at SS and at FF, as the tree
+  stage always does.
+- RTL (``power/coef_gate.patch``): ``coef_store``'s set write data and staged
+  set (with the load count) each get a clock gate of their own, enabled by
+  the conditions under which they load, with ``scan_en`` as test enable. The
+  patch is applied to a copy of release 1.1's RTL by ``make lp-rtl``;
+  ``formal/coef_gate.sby`` proves the patched unit equal to release 1.1's in
+  every register and at every port in every cycle from a common state
+  (k-induction, smtbmc with Yices), and runs in CI.
+- Not taken: SLVT BUFx12 leaves (more setup cost than LVT BUFx16f for about
+  the same saving), ``-recover_power`` (0.10 mW for lost slack everywhere),
+  and any change to the FIR, whose 9.1 mW is the function's own.
+
+The costs against the targets: setup at the tree stage is 12 ps behind
+release 1.1's, which the routing stage's repair (margin 15 ps) and the
+release ECO must recover to +10 ps at SS; the larger clusters cost hold
+buffers (release 1.1 used 3.95% of 10%); insertion rises by about 9 ps
+against 28.6 ps free.

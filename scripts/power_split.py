@@ -262,7 +262,8 @@ def main():
         for label in labels:
             cell_total[label] += totals[cls][label]
         print(f"{cls:<{width}}{counts[cls]:>7}" + "".join(f"{totals[cls][label]:>10.3f}" for label in labels))
-    print(f"{'standard cells, total':<{width}}{sum(counts.values()) - counts['SRAM macros']:>7}"
+    logic_cells = sum(counts.values()) - counts["SRAM macros"] - counts["tap, fill and decap cells"]
+    print(f"{'standard cells, total (taps, fill and decap not counted)':<{width}}{logic_cells:>7}"
           + "".join(f"{cell_total[label]:>10.3f}" for label in labels))
     print(f"{'SRAM macros (Liberty part only)':<{width}}{counts['SRAM macros']:>7}"
           + "".join(f"{totals['SRAM macros'][label]:>10.3f}" for label in labels))
