@@ -43,22 +43,15 @@ proc repair_timing {args} {
 }
 
 # CLOCK-TREE LEAVES
-# Release 1.1's tree puts 130 SLVT BUFx16f on its leaves, 1.5 mW of internal power at SS. On
-# release 1.1's placement, LVT leaf buffers of the same size saved 0.45 mW for 9 ps more
-# insertion (the plan's trial c1); clusters of up to 40 sinks within 25 um, a third more load a
-# leaf, saved 0.27 mW (trial c2). The root and trunk stay SLVT, since an LVT tree throughout
+# Release 1.1's tree puts 130 SLVT BUFx16f on its leaves, 1.5 mW of internal power at SS. LVT leaf
+# buffers save most of that (trials c1 and t3a on release 1.1's placement). The leaf clusters stay
+# at release 1.1's 30 sinks within 20 um: with 40 within 25 um, the first full build saved another
+# 0.27 mW but its routed leaf nets spread the gated branches by 92 ps (skew 91.8 ps, insertion
+# 356.7 ps, clock-pin slew 69 ps at TT). The root and trunk stay SLVT, since an LVT tree throughout
 # would end near the 350 ps insertion limit.
 rename clock_tree_synthesis ::lp::stock_clock_tree_synthesis
 proc clock_tree_synthesis {args} {
-    set settings {-sink_clustering_buffer BUFx16f_ASAP7_75t_L -sink_clustering_size 40 -sink_clustering_max_diameter 25}
-    foreach {key value} $settings {
-        set at [lsearch -exact $args $key]
-        if {$at >= 0} {
-            lset args [expr {$at + 1}] $value
-        } else {
-            lappend args $key $value
-        }
-    }
+    lappend args -sink_clustering_buffer BUFx12f_ASAP7_75t_L
     puts "lp settings: clock_tree_synthesis $args"
     ::lp::stock_clock_tree_synthesis {*}$args
 }
