@@ -242,7 +242,8 @@ ci-fourstate:
 	scripts/fourstate.sh > $(CI_DIR)/fourstate.log 2>&1 || { tail -20 $(CI_DIR)/fourstate.log; exit 1; }
 	tail -1 $(CI_DIR)/fourstate.log
 
-# Mutant 21 of the coefficient store is equivalent while cfg_clk is core_clk/2 on aligned edges.
+# Mutant 21 of the coefficient store is equivalent while cfg_clk is core_clk/2 on aligned edges, in
+# release 1.1's file and in release 1.3's patched copy (where it is drawn as mutant 22).
 # The grad_chain ECO is equivalent at the ports when every reset lasts two cycles or more. Its
 # short_reset task allows one-cycle resets and must end in a counterexample on a port, which sby
 # reports as rc=0 because the task expects the failure. Release 1.3's coef_store, with the clock
@@ -254,6 +255,9 @@ ci-formal:
 	sby -f --prefix $(BUILD_DIR)/formal/mutant21 formal/mutant21.sby > $(CI_DIR)/formal.log 2>&1 \
 		|| { tail -20 $(CI_DIR)/formal.log; exit 1; }
 	grep -E "DONE \(PASS" $(CI_DIR)/formal.log
+	sby -f --prefix $(BUILD_DIR)/formal/mutant21 formal/mutant21.sby patched > $(CI_DIR)/mutant21_patched.log 2>&1 \
+		|| { tail -20 $(CI_DIR)/mutant21_patched.log; exit 1; }
+	grep -E "successful proof by k-induction|DONE \(PASS, rc=0\)" $(CI_DIR)/mutant21_patched.log
 	sby -f --prefix $(BUILD_DIR)/formal/chain_eco formal/chain_eco.sby prove > $(CI_DIR)/chain_eco.log 2>&1 \
 		|| { tail -20 $(CI_DIR)/chain_eco.log; exit 1; }
 	grep -E "successful proof by k-induction|DONE \(PASS, rc=0\)" $(CI_DIR)/chain_eco.log

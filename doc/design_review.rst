@@ -612,3 +612,106 @@ Found in the grade's routed builds, after the plan's review.
      - Each early gate sits at the driver of its first input; only the
        gates' own outputs cross to the clock gate.
      - the same recorded run
+
+Review of the power recovery plan
+---------------------------------
+
+The plan for release 1.3 (specification, section "Power recovery
+(release 1.3)") was reviewed twice: rows L1 to L5 before the plan was
+written out, against its budget and the draft limits, and rows R1 onward by
+a reviewer with no part in the plan, against the plan, its trials and its
+implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The draft limits held a goal bar for the standard-cell power left
+       from a trial of the formula, which release 1.1 unchanged would pass.
+     - serious
+     - The locked bar is 19.0 mW.
+     - ``signoff run signoff/amxeq_slice_lp.toml --only power,goals`` on
+       release 1.1's routed database: ``fail cell_power_mw: 20.761 (at most
+       19)`` (run record "Power recovery, release 1.3")
+   * - L2
+     - An LVT tree throughout ends near the 350 ps insertion limit, and
+       halving the leaf buffers would push the clock-pin slew at TT past
+       60 ps.
+     - serious
+     - Only the leaves change threshold voltage, and a leaf takes at most a
+       third more load (clusters of 40 within 25 um instead of 30 within
+       20 um); the offsets are planned again by the tree stage.
+     - trials c1 and c2 (insertion 9 ps later, setup and hold at the tree
+       stage); ``scripts/check_clocks.tcl`` on release 1.3's signed
+       database (insertion, slew, skew, offsets)
+   * - L3
+     - A release 1.3 closed at +5 ps of hold at FF would read about -1 ps
+       in the lane's flat timing.
+     - serious
+     - Hold stays at least +10 ps at FF in both modes.
+     - sign-off's hold slack at FF in release 1.3's run
+   * - L4
+     - The power run's clock or window could be moved within sign-off's
+       tolerance to lower the figure with no design change.
+     - serious
+     - The locked limits fix the workload run and ask for at least
+       81,000 ns of it.
+     - sign-off's ``workload_ns`` goal (81,156.9 ns on release 1.1's
+       database)
+   * - L5
+     - The budget was scaled from the grade's split, which carries more
+       repair buffers and SLVT cells than release 1.1.
+     - moderate
+     - Release 1.1's own split sets the budget, measured at SS, TT and FF.
+     - ``scripts/power_split.py`` on sign-off's power tables of release
+       1.1 (run record, section "Release 1.1's split")
+   * - R1
+     - The plan reached the goal only on tree-stage estimates: trial t2
+       read 18.48 mW, and with the patch's expected 0.6 mW and release
+       1.1's rise of 1.19 mW after the tree the routed figure would be
+       about 19.07 mW.
+     - serious
+     - Each full build is measured by sign-off's own power check, and the
+       power split of its table shows which class moved.
+     - second full build (59acaed): 18.89 mW, the goal met by 0.11 mW
+       (run record, section "Full builds")
+   * - R2
+     - Port budgets count from the mean clock arrival. LVT leaves move the
+       mean later, while a gate's own branch need not follow, so the
+       ``win_valid`` paths into the active and working coefficients lose
+       setup and their registers the port-register skew.
+     - serious
+     - Leaf clusters go back to release 1.1's 30 sinks within 20 um, which
+       kept those branches within the limit in release 1.1.
+     - second full build: ``func`` setup at SS -18.2 ps
+       (``win_valid`` to ``active[201]``), port-register skew 59.1 ps
+       against 45.7 ps at ``active[194]``; third full build
+   * - R3
+     - The trials used release 1.1's netlist (synthesized from release
+       1.0's RTL), not the copy that release 1.3 synthesizes, so the
+       baseline, the savings and the clock latency were not those of the
+       build.
+     - moderate
+     - Release 1.3's own full builds are measured, and a tree trial on the
+       second build's placement with release 1.1's tree settings separates
+       the tree settings from the placement and netlist.
+     - trial t4b (release 1.3's placement, release 1.1's tree): mean
+       latency 291.1 ps at SS against 269.3 ps in release 1.1 and
+       304.2 ps with the second build's tree
+   * - R4
+     - Insertion, clock-pin slew and skew margins were argued from release
+       1.1's figures and a single tree trial, with no slew or skew
+       measured, while the adopted combination moved the latest sink about
+       21 ps later in trial t2.
+     - serious
+     - As R2; each full build runs ``scripts/check_clocks.tcl`` and
+       sign-off's clock checks.
+     - second full build: skew 95.4 ps at SS (limit 80), insertion
+       358.7 ps (limit 350), clock-pin slew 69.0 ps at TT (limit 60);
+       third full build

@@ -147,3 +147,107 @@ The tree-stage figures by class (``power_estimate.tcl`` tables, grouped by
 instance name) show where t2's 1.09 mW came from: the kept placement buffers
 (3.03 mW) are gone, the placement's own electrical and setup repairs add
 about 1.8 mW of buffers back, and the leaf buffers fall from 1.74 to 1.16 mW.
+
+Full builds
+-----------
+
+Each build is ``make RELEASE=1.3 signoff`` from synthesis in its own build
+folder: release 1.1's RTL with the clock-gate patch, synthesized at
+914.286 ps, then the release scripts with release 1.3's settings.
+
+Build A (dabb44a, 8 threads) had the placement and tree settings without the
+patch. It was stopped in global placement once the patch was proved, so that
+its cores went to build B and the trials.
+
+Build B ran on a clean clone of 59acaed with an empty build folder, at 7
+threads (15:40 to 17:36, 1 h 56 min). It had trial t2's settings and the
+patch: virtual timing-driven repair in global placement, setup repair at
+placement with ``scan_en`` at 0, LVT BUFx16f leaves and clusters of 40 sinks
+within 25 um. Placement reached +0.5 ps with TNS 0 (release 1.1: -20.9 ps)
+and 40,791 cells. Sign-off ended::
+
+   SIGNOFF FAIL amxeq_slice_lp (not signed off): 24 passed; failed: slack, clocks, electrical
+   fail setup/func/SS: -0.018194 ns (at least 0), win_valid to active[201]$_SDFFE_PP0P_/D; 3 of 11108 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.059096 ns (at most 0.045714), active[194]$_SDFFE_PP0P_/CLK at 0.237, mean 0.2961
+   fail slew/func/TT: 69.029 ps (at most 60), u_capture.g_channel[1].g_bank[0].u_bank.wdata[68]$_DFF_P_/CLK; 16 of 4692 pins over
+   fail slew/func/SS: 8 pins over; worst _61808_/A 0.3349 ns (at most 0.32)
+   figures: power_mw=142.17 ... cell_power_mw=18.892
+
+The standard cells drew 18.89 mW at SS (goal 19.0 mW) and 29.32 mW at FF;
+the macros 123.27 mW. Every other check passed, mutants (with survivor 22,
+the set-address mutant that ``formal/mutant21.sby`` proves equivalent in both
+files), equivalence, DRC and LVS among them. Hold at FF was +9.3 ps, IR drop
+1.97% at SS and 1.57% at FF, hold buffers 4.14%, SLVT 6.32%, starting
+utilization 54.19%, scan shift and the four-state simulation passed, the
+views matched in 420 of 420 pins, and the chain input needed its data
+311.5 ps before the mean edge (limit 320 ps). ``scripts/check_clocks.tcl``
+missed two limits at SS::
+
+   MISS func ss     skew, core_clk and cfg_clk unscheduled   95.4 ps over 3765 sinks (limit 80.0 ps)
+   MISS func ss     insertion delay, every sink              358.7 ps at active\[133\]$_SDFFE_PP0P_/CLK (limit 350.0 ps)
+
+The misses share one cause. The active coefficients' gated branch, which
+the tree stage saw within a few picoseconds of the mean (``active[194]`` at
+295.4 ps with placement parasitics), came out of routing from 237.0 ps
+(``active[194]``) to 329.3 ps (``active[10]``). LVT leaves on clusters of
+40 sinks within 25 um drive long leaf wires, and the routed RC of those wires
+is far from the placement estimate. The early registers lost setup from
+``win_valid`` and broke the port-register skew, the late ones set the
+insertion. The tree's mean was also later than release 1.1's: 304.2 ps at
+the tree stage against 269.3 ps.
+
+Split of build B's power table at SS, classes of 0.1 mW or more::
+
+   class                                                    cells     SS mW
+   logic: u_fir arithmetic (XOR, XNOR, MAJ, FA, HA)          7546     4.157
+   logic: u_fir                                             11694     3.065
+   flip-flops: u_fir                                         1196     2.373
+   clock tree: leaf buffers, LVT                               97     1.284
+   logic: buffers from synthesis, u_fir                       859     0.962
+   clock tree: skew schedule cells, SLVT                      125     0.922
+   flip-flops: u_capture                                      410     0.613
+   flip-flops: u_lms                                         1006     0.613
+   clock tree: upper levels, SLVT                              90     0.497
+   buffers: hold repair                                      3557     0.495
+   clock tree: leaf buffers, SLVT                             153     0.484
+   buffers: long-wire repair                                  789     0.474
+   flip-flops: top level                                      715     0.395
+   logic: buffers from synthesis, u_capture                   138     0.291
+   logic: u_lms                                              3558     0.286
+   logic: no register downstream                             3329     0.184
+   logic: u_cfg                                               825     0.183
+   flip-flops: u_coef                                         614     0.148
+   buffers: slew repair after the tree                        713     0.124
+   buffers: port buffers                                      407     0.123
+   logic: u_capture                                           197     0.121
+   buffers: setup repair, rebuffering                         250     0.114
+   flip-flops: u_loopback                                     131     0.109
+   logic: u_coef                                             2485     0.109
+   flip-flops: u_cfg                                          471     0.108
+   flip-flops: u_chain                                         66     0.107
+   standard cells, total (taps, fill and decap not counted)  45252    18.892
+   SRAM macros (Liberty part only)                             17    52.273
+
+   leakage of the standard cells, inside the rows above
+   leakage: LVT                                                       0.319
+   leakage: SLVT                                                      0.459
+
+Against release 1.1, the gated ``coef_store`` registers fell from 0.67 to
+0.15 mW, the leaf buffers from 2.85 to 1.77 mW and the kept placement buffers
+(3.00 mW) were replaced by about 1.9 mW of buffers from the placement's own
+repairs (numbered ones in the "buffers from synthesis" rows, long-wire and
+slew repair). The FIR's other logic rose from 2.50 to 3.07 mW, since release
+1.3 synthesizes release 1.1's RTL afresh instead of carrying release 1.0's
+netlist.
+
+Trial t4b took build B's placement through the tree with release 1.1's tree
+settings. Its mean latency was 291.1 ps at SS, and trial t4c (LVT BUFx16f
+leaves, release 1.1's clusters) 300.8 ps, against 304.2 ps with build B's
+tree. The placement settings alone move the mean about 22 ps later than
+release 1.1's, which leaves little of the 28.6 ps of free insertion for the
+leaves.
+
+Build C (839cb38, clean clone, empty build folder, 14 threads) keeps build
+B's placement settings and the patch and returns the leaf clusters to
+release 1.1's 30 sinks within 20 um, with LVT BUFx12f leaves (trial t3a
+saved 0.18 mW more than LVT BUFx16f at the tree stage).

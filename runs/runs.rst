@@ -189,3 +189,84 @@ macros' typical-only views and is an estimate.
      - 
      - 
      - :doc:`grade_150`
+   * - release 1.1's power split: sign-off's power check under ``signoff/amxeq_slice_lp.toml`` on the 6fbf02c rebuild at SS, TT and FF (6 min each); standard cells 20.76, 24.47, 32.65 mW; the goal check fails it at 20.761 mW against 19.0
+     - power, goals
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47,528 cells
+     - :doc:`power_1_3`
+   * - power trial gpl: virtual timing-driven repair in global placement, release 1.1's netlist, tree stage (4 threads); 19.44 mW estimated, 0.13 mW saved
+     - clock tree
+     - -54.6
+     - 
+     - 
+     - 
+     - 
+     - 39,885 cells placed
+     - :doc:`power_1_3`
+   * - power trials c1, c2, c3: LVT BUFx16f leaves, clusters of 40 within 25 um, SLVT BUFx12 leaves, each on release 1.1's placement (2 threads); 0.45, 0.27, 0.50 mW saved
+     - clock tree
+     - -2.7, +1.6, -8.7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_1_3`
+   * - power trial rp100: ``repair_timing -recover_power 100`` on release 1.1's tree database; 0.10 mW saved, 5,186 cells resized
+     - clock tree
+     - +0.8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_1_3`
+   * - power trial t2: gpl with setup repair at placement in ``func``, c1 and c2, release 1.1's netlist (6 threads); 18.48 mW estimated, 1.09 mW saved
+     - clock tree
+     - -12.0 (placement -0.7)
+     - -283 (placement -2.4)
+     - +1.6 ps (FF)
+     - 
+     - 
+     - 39,902 cells placed
+     - :doc:`power_1_3`
+   * - power trials t3a, t3b: t2 with LVT BUFx12f leaves, and t2 with RVT buffers only in the electrical repair (4 threads); 18.30 and 18.45 mW estimated
+     - clock tree
+     - -1.3, -12.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_1_3`
+   * - release 1.3, build A: ``make RELEASE=1.3 NUM_THREADS=8 signoff`` at dabb44a, placement and tree settings only; stopped during global placement once the clock-gate patch was ready, so that the cores went to build B and the trials
+     - global placement (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_1_3`
+   * - release 1.3, build B: ``make RELEASE=1.3 NUM_THREADS=7 signoff`` on a clean clone of 59acaed with an empty build folder (1 h 50 min to sign-off); 18.89 mW, goal met; SIGNOFF FAIL on setup at SS, clock checks (port-register skew, slew 69 ps at TT) and data slew; own clock check misses skew 95.4 ps and insertion 358.7 ps
+     - GDS, whole signoff
+     - -18.2
+     - -36.8
+     - +9.3 ps (FF)
+     - none
+     - 0
+     - 45,252 cells, 6,264
+     - :doc:`power_1_3`
+   * - power trial t4b: build B's placement with release 1.1's tree settings (4 threads); mean latency 291.1 ps at SS against 304.2 ps with build B's tree and 269.3 ps in release 1.1
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_1_3`
