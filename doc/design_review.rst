@@ -691,7 +691,9 @@ implementation.
        kept those branches within the limit in release 1.1.
      - second full build: ``func`` setup at SS -18.2 ps
        (``win_valid`` to ``active[201]``), port-register skew 59.1 ps
-       against 45.7 ps at ``active[194]``; third full build
+       against 45.7 ps at ``active[194]``; third full build (before its
+       ECO): -1.8 ps and 50.8 ps, so the gated branch still needs delay
+       after its gate
    * - R3
      - The trials used release 1.1's netlist (synthesized from release
        1.0's RTL), not the copy that release 1.3 synthesizes, so the
@@ -714,4 +716,4 @@ implementation.
        sign-off's clock checks.
      - second full build: skew 95.4 ps at SS (limit 80), insertion
        358.7 ps (limit 350), clock-pin slew 69.0 ps at TT (limit 60);
-       third full build
+       third full build: 86.3 ps, 349.3 ps, slew passing

@@ -195,3 +195,13 @@ What failed or went unchecked
   chain clock test of the floorplan check at placement.
 - ``check_floorplan.tcl`` takes the floorplan database and the chain list from
   ``BUILD_DIR`` even when ``PLACED_DB`` points elsewhere.
+
+Power split
+-----------
+
+``scripts/power_split.py`` groups sign-off's power table rather than judging
+a limit, but it must not drop an instance. Given release 1.1's netlist with
+the first 1,000 lines of its SS table, it stopped with ``power_split: SS:
+46546 netlist instances without power``; given the whole table with one
+more line of text, it stopped with ``unreadable line``. Both exited 1. The
+whole table passed and summed to sign-off's 20.761 mW.

@@ -247,7 +247,44 @@ tree. The placement settings alone move the mean about 22 ps later than
 release 1.1's, which leaves little of the 28.6 ps of free insertion for the
 leaves.
 
-Build C (839cb38, clean clone, empty build folder, 14 threads) keeps build
-B's placement settings and the patch and returns the leaf clusters to
-release 1.1's 30 sinks within 20 um, with LVT BUFx12f leaves (trial t3a
-saved 0.18 mW more than LVT BUFx16f at the tree stage).
+Build C ran on a clean clone of 839cb38 with an empty build folder, at 14
+threads, from 17:28. It keeps build B's placement settings and the patch and
+returns the leaf clusters to release 1.1's 30 sinks within 20 um, with LVT
+BUFx12f leaves (trial t3a saved 0.18 mW more than LVT BUFx16f at the tree
+stage). Its placement came out as build B's (+0.5 ps, 40,791 cells). The
+tree's mean was 299.7 ps at SS (build B 304.2 ps) with 2,644 hold buffers
+at the tree stage (build B 3,031).
+
+The ECO stage stopped in its detailed routing (18:16)::
+
+   [ERROR DRT-1231] Pin u_fir.g_sat\[2\].scaled\[3\]$_DFF_P_/SE does not have access point
+
+so build C has no signed database. Sign-off's power, slack, clock and
+electrical checks ran on its routed database before the ECO
+(``--only power,slack,clocks,electrical,goals``)::
+
+   fail setup/func/SS: -0.001834 ns (at least 0), win_valid to active[13]$_SDFFE_PP0P_/D; 1 of 11108 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.050773 ns (at most 0.045714), active[194]$_SDFFE_PP0P_/CLK at 0.2382, mean 0.289; 10 of 935 port registers over
+   fail slew/func/SS: 10 pins over; worst _60340_/A 0.3303 ns (at most 0.32)
+   figures: power_mw=142.07 ... hold_slack_ns=0.004965 cell_power_mw=18.798
+
+The standard cells drew 18.80 mW, and the clock-pin slew at TT passed.
+``scripts/check_clocks.tcl`` on the same database read an insertion of
+349.3 ps at SS (limit 350 ps) and a skew of 86.3 ps at SS (limit 80 ps);
+FF passed both. Hold (+5.0 ps at FF) is before the ECO's hold repair.
+
+Left for the next build:
+
+- The active coefficients' gated branch still reaches its early registers
+  about 51 ps before the mean at SS. The tree stage tunes early port
+  registers on free leaves only; the gated ones need the same delay after
+  their gate.
+- The placement settings alone move the tree's mean about 22 ps later
+  (trial t4b), with a spread of 85 to 90 ps among the unscheduled sinks at
+  the tree stage even with release 1.1's tree settings, which is where the
+  skew comes from. The register placement by unit is unchanged (centres
+  within 10 um), so the cause lies in the tree over the new placement, not
+  in the registers' spread.
+- The ECO needs the closing trap's handling of DRT-1231: the nets of a pin
+  without access have their wires destroyed and are routed again.
+- Ten input pins are over the slew limit by up to 10 ps.

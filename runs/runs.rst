@@ -270,3 +270,12 @@ macros' typical-only views and is an estimate.
      - 
      - 
      - :doc:`power_1_3`
+   * - release 1.3, build C: ``make RELEASE=1.3 NUM_THREADS=14 signoff`` on a clean clone of 839cb38 with an empty build folder; stopped in the ECO's detailed routing (DRT-1231); on the routed database before the ECO 18.80 mW, setup at SS -1.8 ps, port-register skew 50.8 ps, clock-pin slew passing, own clock check skew 86.3 ps and insertion 349.3 ps
+     - routed, ECO stopped
+     - -1.8
+     - -1.8
+     - +5.0 ps (FF, before the ECO)
+     - none
+     - 
+     - 40,791 cells placed
+     - :doc:`power_1_3`

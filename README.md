@@ -90,7 +90,7 @@ Closed:
 
 Open:
 
-- release 1.3 is not signed off: build B missed setup at SS, the clock checks and data slew in sign-off, and skew and insertion in `scripts/check_clocks.tcl` (`signoff/pending`); build C is the third attempt (`runs/power_1_3.rst`)
+- release 1.3 is not signed off: build B missed setup at SS, the clock checks and data slew in sign-off, and skew and insertion in `scripts/check_clocks.tcl` (`signoff/pending`); build C (release 1.1's leaf clusters, LVT BUFx12f leaves) read 18.80 mW, setup -1.8 ps, insertion 349.3 ps and skew 86.3 ps at SS before its ECO, which stopped in detailed routing on DRT-1231 (`runs/power_1_3.rst`)
 - the placement lever moves the clock tree's mean about 20 ps later on its own, which the 28.6 ps of free insertion cannot absorb together with LVT leaves (trials t2 and t4b)
 - the testbench clocks run at whole picoseconds (914 ps and 854 ps)
 - the routing stage does not repeat exactly at a fixed thread count (the detailed router)
