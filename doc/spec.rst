@@ -933,9 +933,11 @@ database's own ``func`` setup slack at SS, +1.6 ps with placement parasitics.
 Plan
 ~~~~
 
-Release 1.3 takes trial t2's settings and the clock-gate patch: about
-1.09 + 0.6 = 1.7 mW at the tree stage, against the 1.76 mW that the goal
-needs. It leaves the RTL's function, the floorplan, the pins, the skew
+Release 1.3 takes trial t2's placement settings, LVT leaves and the
+clock-gate patch: about 1.09 + 0.6 = 1.7 mW at the tree stage, against the
+1.76 mW that the goal needs. Measured by sign-off, build B saved 1.87 mW
+(18.89 mW) and build C 1.96 mW (18.80 mW, before its ECO); the run record
+has both. It leaves the RTL's function, the floorplan, the pins, the skew
 schedule's groups and every flow script of release 1.1 as they are.
 
 - Placement (``flow/grade_lp/settings.tcl``): the timing-driven repair of
@@ -943,14 +945,15 @@ schedule's groups and every flow script of release 1.1 as they are.
   and the placement's setup repair runs with ``scan_en`` at 0, as the tree
   and routing stages' repairs already do. Hold repair still sees the shift
   paths with ``scan_en`` free.
-- Clock tree (same file): LVT BUFx16f on the leaves, clusters of up to 40
-  sinks within 25 um; root and trunk stay SLVT BUFx16f and BUFx12, since an
-  LVT tree throughout would end near the 350 ps insertion limit (an LVT tree
-  measured 30.7 ps later on its mean). A leaf carries at most a third more
-  load, within the half that the clock-pin slew allows (37.3 ps against
-  60 ps at TT in release 1.1). The skew schedule's offsets are planned again
-  by the release scripts from the new cells, at SS and at FF, as the tree
-  stage always does.
+- Clock tree (same file): LVT leaf buffers; root and trunk stay SLVT
+  BUFx16f and BUFx12, since an LVT tree throughout would end near the
+  350 ps insertion limit (an LVT tree measured 30.7 ps later on its mean).
+  The first plan also took clusters of up to 40 sinks within 25 um, a third
+  more load a leaf. Build B showed that their routed leaf wires spread a
+  gated branch by 92 ps, so the leaves went back to release 1.1's clusters
+  of 30 within 20 um, with LVT BUFx12f (trial t3a) to keep the saving. The
+  skew schedule's offsets are planned again by the release scripts from the
+  new cells, at SS and at FF, as the tree stage always does.
 - RTL (``power/coef_gate.patch``): ``coef_store``'s set write data and staged
   set (with the load count) each get a clock gate of their own, enabled by
   the conditions under which they load, with ``scan_en`` as test enable. The
@@ -958,12 +961,14 @@ schedule's groups and every flow script of release 1.1 as they are.
   ``formal/coef_gate.sby`` proves the patched unit equal to release 1.1's in
   every register and at every port in every cycle from a common state
   (k-induction, smtbmc with Yices), and runs in CI.
-- Not taken: SLVT BUFx12 leaves (more setup cost than LVT BUFx16f for about
+- Not taken: SLVT BUFx12 leaves (more setup cost than LVT leaves for about
   the same saving), ``-recover_power`` (0.10 mW for lost slack everywhere),
   and any change to the FIR, whose 9.1 mW is the function's own.
 
-The costs against the targets: setup at the tree stage is 12 ps behind
-release 1.1's, which the routing stage's repair (margin 15 ps) and the
-release ECO must recover to +10 ps at SS; the larger clusters cost hold
-buffers (release 1.1 used 3.95% of 10%); insertion rises by about 9 ps
-against 28.6 ps free.
+The costs against the targets, as the trials read them, were 12 ps of setup
+at the tree stage and about 9 ps of insertion against 28.6 ps free. The
+builds showed more. The placement settings alone move the tree's mean about
+22 ps later, the active coefficients' gated branch arrives early against
+that mean (port-register skew and ``win_valid`` setup), and the unscheduled
+sinks spread by 86 ps or more at SS. These are the open items of release 1.3
+(``signoff/pending``).
