@@ -196,6 +196,9 @@ is far from the placement estimate. The early registers lost setup from
 insertion. The tree's mean was also later than release 1.1's: 304.2 ps at
 the tree stage against 269.3 ps.
 
+Build B's routed layout (``make pictures``, ``scripts/layout_picture.tcl``)
+is ``runs/power_1_3_build_b_layout.png``.
+
 Split of build B's power table at SS, classes of 0.1 mW or more::
 
    class                                                    cells     SS mW
