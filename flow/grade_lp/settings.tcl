@@ -55,3 +55,326 @@ proc clock_tree_synthesis {args} {
     puts "lp settings: clock_tree_synthesis $args"
     ::lp::stock_clock_tree_synthesis {*}$args
 }
+
+# ECO ON THE ROUTED DATABASE
+# Four steps of the variant run inside the release ECO (flow/eco.tcl), once it has opened its
+# incremental global route and before its port capture clocks and its setup and hold repair, so
+# that those repairs see them and the ECO's routing takes their nets along. The leaf buffers cost
+# the tree's latency; builds B and C showed what is left at the routed database.
+#
+# Early gated branches. With LVT leaves and the variant's placement, the active coefficients'
+# gated branch (u_coef.active_clk, 240 sinks, nearly all of them port registers of win_valid) arrived at
+# 238 to 257 ps at SS in build C, while the other unscheduled sinks lay at 261 to 325 ps: skew
+# 86.3 ps against 80, and the port registers 51 ps before the mean against 45.7. The release ECO's
+# port capture step delays only leaves with less than 15 ps at their input, so it took 7 of them.
+# A branch behind a clock gate whose earliest sink is more than lp::skew_target before the latest
+# unscheduled sink gets SLVT BUFx4 delay buffers (about 18 ps each at SS) beside the gate, ahead of
+# its clock pin, as long as its latest sink stays below the latest unscheduled sink. Ahead of the
+# clock pin rather than after the gate, the delay also gives the gate's own enable check that time:
+# the active gate's enable from win_valid was the worst setup path at SS (+9.8 ps) in the first
+# trial of these steps on build C's database, with the buffer after the gate.
+#
+# Data slew. Without the global placement's repair buffers, some weak drivers (AO22x1, BUFx2,
+# INVx1) drive routed wires whose slew reaches 330 ps at SS against the 320 ps that Liberty allows
+# (build C: 10 pins). Each driver of a pin within lp::slew_margin of its limit is sized up one step
+# within its family and threshold voltage.
+#
+# Insertion delay. Build C's latest sinks at SS stood 0.7 ps inside the 350 ps limit (a capture
+# bank's enable register behind an RVT BUFx4 leaf buffer of the tree stage, 349.3 ps) and 2.2 ps
+# inside it (the configuration file's gated branch behind an RVT ICGx1, 347.8 ps), less than a
+# rebuilt route moves. Every clock-tree cell that is not SLVT on the way to a sink within
+# lp::insertion_margin of the limit is swapped to its SLVT twin, which has the same footprint:
+# 10 to 15 ps earlier on those branches, with their hold repaired below like any other path.
+#
+# Detailed routing. The ECO's incremental detailed route stopped in build C on DRT-1231 (a scan
+# flop's SE pin without an access point, beside the core's left edge) on a net and a cell that the
+# ECO had not touched, and again with the steps above. Run again in the same session after that
+# error, the router kept its broken state (60 passes with the same 225 violations). Each detailed
+# route of the variant's ECO therefore starts from the global route's guides with every signal
+# wire destroyed, as the routing stage does: about 6 minutes on 14 threads for each of the two.
+namespace eval lp {
+    variable skew_target 66.0
+    variable delay_step 18.0
+    variable slew_margin 12.0
+    variable insertion_limit 350.0
+    variable insertion_margin 10.0
+    variable eco_started 0
+}
+
+proc ::lp::unscheduled_arrivals {} {
+    set scheduled {}
+    foreach row [read_schedule flow/skew_schedule.csv] {
+        foreach iterm [query_sinks [dict get $row sinks]] {
+            dict set scheduled [iterm_name $iterm] 1
+        }
+    }
+    set arrivals {}
+    foreach clock {core_clk cfg_clk} {
+        foreach iterm [tree_sinks [clock_port_net $clock]] {
+            set pin [iterm_name $iterm]
+            if {[dict exists $scheduled $pin]} {
+                continue
+            }
+            set arrival [clock_arrival $pin ss]
+            if {$arrival ne ""} {
+                dict set arrivals $pin $arrival
+            }
+        }
+    }
+    return $arrivals
+}
+
+proc ::lp::balance_gated_branches {} {
+    variable skew_target
+    variable delay_step
+    set arrivals [unscheduled_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    puts [format "lp eco: unscheduled sinks at SS %.1f to %.1f ps, skew %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+    set inserted 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_clock_gate $inst]} {
+            continue
+        }
+        set gclk [[$inst findITerm GCLK] getNet]
+        if {$gclk eq "NULL"} {
+            continue
+        }
+        set values {}
+        foreach sink [tree_sinks $gclk] {
+            set pin [iterm_name $sink]
+            if {[dict exists $arrivals $pin]} {
+                lappend values [dict get $arrivals $pin]
+            }
+        }
+        if {[llength $values] == 0} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set need [expr {($latest - $skew_target) - $low}]
+        if {$need <= 0} {
+            continue
+        }
+        set count [expr {max(1, int(round($need / $delay_step)))}]
+        while {$count > 0 && $high + $count * $delay_step > $latest} {
+            incr count -1
+        }
+        puts [format "lp eco: gate %s, %d unscheduled sinks at %.1f to %.1f ps, need %.1f ps, %d delay buffers" \
+            [$inst getName] [llength $values] $low $high $need $count]
+        lassign [$inst getLocation] x y
+        set loads [list [$inst findITerm CLK]]
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [insert_ahead $loads lp_gate_delay${inserted}_$index BUFx4_ASAP7_75t_SL]
+            $buffer setLocation $x $y
+            set loads [list [$buffer findITerm A]]
+        }
+        if {$count > 0} {
+            incr inserted
+        }
+    }
+    return $inserted
+}
+
+proc ::lp::speed_late_branches {} {
+    variable insertion_limit
+    variable insertion_margin
+    set late [expr {$insertion_limit - $insertion_margin}]
+    set scheduled {}
+    foreach row [read_schedule flow/skew_schedule.csv] {
+        foreach iterm [query_sinks [dict get $row sinks]] {
+            dict set scheduled [iterm_name $iterm] 1
+        }
+    }
+    set arrivals {}
+    foreach clock {core_clk cfg_clk mon_clk} {
+        foreach iterm [tree_sinks [clock_port_net $clock]] {
+            set pin [iterm_name $iterm]
+            set arrival [clock_arrival $pin ss max]
+            if {$arrival ne ""} {
+                dict set arrivals $pin $arrival
+            }
+        }
+    }
+    set swapped {}
+    dict for {pin arrival} $arrivals {
+        if {$arrival < $late || [dict exists $scheduled $pin]} {
+            continue
+        }
+        # back towards the clock port through the tree's buffers and gates, as long as every
+        # sink below the cell is late too and none of them belongs to the skew schedule, whose
+        # offsets stay as planned
+        set net [[[ord::get_db_block] findITerm $pin] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set below {}
+            foreach sink [tree_sinks $net] {
+                set name [iterm_name $sink]
+                if {[dict exists $scheduled $name]} {
+                    set below 0.0
+                    break
+                }
+                lappend below [expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : 0.0}]
+            }
+            if {[tcl::mathfunc::min {*}$below] < $late - $insertion_margin} {
+                break
+            }
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+                dict set swapped [$inst getName] [list $inst ${stem}SL]
+            }
+            set input [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+    }
+    dict for {name entry} $swapped {
+        lassign $entry inst master
+        puts "lp eco: late branch $name [[$inst getMaster] getName] -> $master"
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    return [dict size $swapped]
+}
+
+# The next drive strength of a cell's family at the same threshold voltage, or "" if none.
+proc ::lp::next_size {master_name} {
+    if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive flag vt]} {
+        return ""
+    }
+    set best ""
+    set best_drive 1000
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp "^[string map {[ \\[ ] \\]} $family]x(\\d+)(f?)_ASAP7_75t_${vt}\$" $name -> other]} {
+                continue
+            }
+            if {$other > $drive && $other < $best_drive} {
+                set best $name
+                set best_drive $other
+            }
+        }
+    }
+    return $best
+}
+
+proc ::lp::size_slew_drivers {} {
+    variable slew_margin
+    set block [ord::get_db_block]
+    # the violators against a limit lowered by the margin
+    set_max_transition [expr {320.0 - $slew_margin}] [current_design]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set_max_transition 320.0 [current_design]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "lp eco: slew report names $pin_name, which is no pin of the block"
+        }
+        set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    set sized 0
+    dict for {name inst} $drivers {
+        set old [[$inst getMaster] getName]
+        set new [next_size $old]
+        if {$new eq ""} {
+            puts "lp eco: slew driver $name ($old) has no larger size"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $new]
+        puts "lp eco: slew driver $name $old -> $new"
+        incr sized
+    }
+    return $sized
+}
+
+# The release ECO chose its port leaves before the variant's steps: each is measured again by the
+# same rule (a register with less than 15 ps at its input; 20 ps wanted; room of 15 ps kept at its
+# outputs) with the gated branches' delay buffers in, and those that no longer need it are dropped.
+# The delay buffers' new nets have no parasitics yet, so the measure is conservative.
+proc ::lp::update_port_leaves {} {
+    upvar #0 port_leaves leaves
+    set_case_analysis 0 [get_ports scan_en]
+    set updated {}
+    dict for {net_name group} $leaves {
+        set kept {}
+        set need -1000.0
+        set room 1000.0
+        foreach clock_pin [lindex $group 0] {
+            set inst [$clock_pin getInst]
+            set name [$inst getName]
+            set data_pin [expr {[is_clock_gate $inst] ? "ENA" : "D"}]
+            set data_slack [get_property [get_pins $name/$data_pin] slack_max]
+            if {$data_slack eq "" || $data_slack >= 15} {
+                continue
+            }
+            if {[is_clock_gate $inst]} {
+                set out 1000
+                foreach sink [tree_sinks [[$inst findITerm GCLK] getNet]] {
+                    set out [expr {min($out, [output_slack [$sink getInst]])}]
+                }
+            } else {
+                set out [output_slack $inst]
+            }
+            lappend kept $clock_pin
+            set need [expr {max($need, 20 - $data_slack)}]
+            set room [expr {min($room, $out - 15)}]
+        }
+        if {[llength $kept] > 0} {
+            dict set updated $net_name [list $kept $need $room]
+        } else {
+            puts "lp eco: port leaf $net_name needs no delay with the gated branches delayed"
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set leaves $updated
+}
+
+if {$::lp::script eq "eco.tcl"} {
+    rename global_route ::lp::stock_global_route
+    proc global_route {args} {
+        ::lp::stock_global_route {*}$args
+        if {"-start_incremental" ni $args || $::lp::eco_started} {
+            return
+        }
+        set ::lp::eco_started 1
+        set_case_analysis 0 [get_ports scan_en]
+        set gates [::lp::balance_gated_branches]
+        unset_case_analysis [get_ports scan_en]
+        set late [::lp::speed_late_branches]
+        set sized [::lp::size_slew_drivers]
+        if {$gates > 0} {
+            ::lp::update_port_leaves
+        }
+        puts "lp eco: gated branches delayed $gates, late clock cells swapped to SLVT $late, slew drivers sized $sized"
+        # The release ECO legalizes and routes its changes only if it delays a port leaf itself:
+        # the variant's changes count as such, so that they are never left unrouted.
+        if {$gates + $late + $sized > 0} {
+            incr ::delayed
+        }
+    }
+
+    rename detailed_route ::lp::stock_detailed_route
+    proc detailed_route {args} {
+        set nets 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr nets
+            }
+        }
+        puts "lp eco: wires of all $nets signal nets destroyed; detailed route from the global route's guides"
+        ::lp::stock_detailed_route {*}$args
+    }
+}
