@@ -57,7 +57,7 @@ proc clock_tree_synthesis {args} {
 }
 
 # ECO ON THE ROUTED DATABASE
-# Four steps of the variant run inside the release ECO (flow/eco.tcl), once it has opened its
+# Five steps of the variant run inside the release ECO (flow/eco.tcl), once it has opened its
 # incremental global route and before its port capture clocks and its setup and hold repair, so
 # that those repairs see them and the ECO's routing takes their nets along. The leaf buffers cost
 # the tree's latency; builds B and C showed what is left at the routed database.
@@ -86,6 +86,13 @@ proc clock_tree_synthesis {args} {
 # lp::insertion_margin of the limit is swapped to its SLVT twin, which has the same footprint:
 # 10 to 15 ps earlier on those branches, with their hold repaired below like any other path.
 #
+# Far leaves. The tree stage left a few leaf buffers 40 to 60 um from their registers (a capture
+# channel's write-data registers at the SRAM edge, and the skew schedule's early leaves of port
+# registers). Their clock pins read up to 59 ps at SS from the routing stage's wires, and 64.9 ps
+# (63.1 ps at TT, over the 60 ps limit) once the ECO's detailed route had routed them again. Each
+# leaf buffer whose registers see more than lp::clock_slew ps at SS is moved to the middle of its
+# registers, so that its input wire, which carries one pin, is the long one.
+#
 # Detailed routing. The ECO's incremental detailed route stopped in build C on DRT-1231 (a scan
 # flop's SE pin without an access point, beside the core's left edge) on a net and a cell that the
 # ECO had not touched, and again with the steps above. Run again in the same session after that
@@ -98,7 +105,61 @@ namespace eval lp {
     variable slew_margin 12.0
     variable insertion_limit 350.0
     variable insertion_margin 10.0
+    variable clock_slew 52.0
     variable eco_started 0
+}
+
+proc ::lp::relocate_far_leaves {} {
+    variable clock_slew
+    set moved 0
+    foreach clock {core_clk cfg_clk mon_clk} {
+        foreach net [tree_nets [clock_port_net $clock]] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+                continue
+            }
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend sinks $iterm
+                }
+            }
+            set worst 0.0
+            set x 0.0
+            set y 0.0
+            set leaf 1
+            foreach sink $sinks {
+                set inst [$sink getInst]
+                if {[is_tree_buffer $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} {
+                    set leaf 0
+                    break
+                }
+                set worst [expr {max($worst, [get_property [get_pins [iterm_name $sink]] slew_max])}]
+                lassign [$inst getLocation] sink_x sink_y
+                set x [expr {$x + $sink_x}]
+                set y [expr {$y + $sink_y}]
+            }
+            if {!$leaf || [llength $sinks] == 0 || $worst <= $clock_slew} {
+                continue
+            }
+            set buffer [$driver getInst]
+            set x [expr {int($x / [llength $sinks])}]
+            set y [expr {int($y / [llength $sinks])}]
+            lassign [$buffer getLocation] old_x old_y
+            set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]
+            if {$distance < 10.0} {
+                puts [format "lp eco: leaf %s, %d registers at up to %.1f ps, buffer already among them" \
+                    [$net getName] [llength $sinks] $worst]
+                continue
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            puts [format "lp eco: leaf %s, %d registers at up to %.1f ps, buffer %s moved %.1f um to their middle" \
+                [$net getName] [llength $sinks] $worst [$buffer getName] $distance]
+            incr moved
+        }
+    }
+    return $moved
 }
 
 proc ::lp::unscheduled_arrivals {} {
@@ -301,8 +362,8 @@ proc ::lp::size_slew_drivers {} {
 
 # The release ECO chose its port leaves before the variant's steps: each is measured again by the
 # same rule (a register with less than 15 ps at its input; 20 ps wanted; room of 15 ps kept at its
-# outputs) with the gated branches' delay buffers in, and those that no longer need it are dropped.
-# The delay buffers' new nets have no parasitics yet, so the measure is conservative.
+# outputs) with the variant's changes in, and those that no longer need it are dropped. The new
+# and changed nets have no routed parasitics yet, so the measure is approximate.
 proc ::lp::update_port_leaves {} {
     upvar #0 port_leaves leaves
     set_case_analysis 0 [get_ports scan_en]
@@ -334,7 +395,7 @@ proc ::lp::update_port_leaves {} {
         if {[llength $kept] > 0} {
             dict set updated $net_name [list $kept $need $room]
         } else {
-            puts "lp eco: port leaf $net_name needs no delay with the gated branches delayed"
+            puts "lp eco: port leaf $net_name needs no delay after the variant's changes"
         }
     }
     unset_case_analysis [get_ports scan_en]
@@ -353,14 +414,13 @@ if {$::lp::script eq "eco.tcl"} {
         set gates [::lp::balance_gated_branches]
         unset_case_analysis [get_ports scan_en]
         set late [::lp::speed_late_branches]
+        set leaves [::lp::relocate_far_leaves]
         set sized [::lp::size_slew_drivers]
-        if {$gates > 0} {
-            ::lp::update_port_leaves
-        }
-        puts "lp eco: gated branches delayed $gates, late clock cells swapped to SLVT $late, slew drivers sized $sized"
+        ::lp::update_port_leaves
+        puts "lp eco: gated branches delayed $gates, late clock cells swapped to SLVT $late, far leaves moved $leaves, slew drivers sized $sized"
         # The release ECO legalizes and routes its changes only if it delays a port leaf itself:
         # the variant's changes count as such, so that they are never left unrouted.
-        if {$gates + $late + $sized > 0} {
+        if {$gates + $late + $leaves + $sized > 0} {
             incr ::delayed
         }
     }
