@@ -970,5 +970,20 @@ at the tree stage and about 9 ps of insertion against 28.6 ps free. The
 builds showed more. The placement settings alone move the tree's mean about
 22 ps later, the active coefficients' gated branch arrives early against
 that mean (port-register skew and ``win_valid`` setup), and the unscheduled
-sinks spread by 86 ps or more at SS. These are the open items of release 1.3
-(``signoff/pending``).
+sinks spread by 86 ps or more at SS.
+
+- ECO (same file, run inside the release ECO before its port capture clocks
+  and repairs): a gated branch whose earliest sink lies more than 66 ps
+  before the latest unscheduled sink gets SLVT BUFx4 delay buffers (about
+  18 ps each at SS) ahead of its gate's clock pin, so that the gate's enable
+  check gains the same time; non-SLVT clock cells ahead of unscheduled sinks
+  within 10 ps of the insertion limit go to their SLVT twins (same
+  footprint); a leaf buffer whose registers read more than 52 ps of clock
+  slew at SS moves to their middle; drivers of data pins within 12 ps of the
+  320 ps slew limit go one size up; and each detailed route starts from the
+  global route's guides with every signal wire destroyed, since the
+  incremental route stopped on DRT-1231. The run record has the trials on
+  build C's database that chose them (skew 86.3 to 64.9 ps, port-register
+  skew 50.8 to 39.8 ps).
+
+What is still open is in ``signoff/pending``.

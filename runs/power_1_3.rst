@@ -291,3 +291,63 @@ Left for the next build:
 - The ECO needs the closing trap's handling of DRT-1231: the nets of a pin
   without access have their wires destroyed and are routed again.
 - Ten input pins are over the slew limit by up to 10 ps.
+
+ECO trials on build C's routed database
+---------------------------------------
+
+The variant's own ECO steps (``flow/grade_lp/settings.tcl``, section "ECO on
+the routed database") run inside the release ECO script, once it has opened
+its incremental global route and before its port capture clocks and repairs.
+They were tried on build C's routed database, with build C's final folder,
+from a copy of the working tree outside the build (``openroad -threads 8
+flow/eco.tcl`` through the variant's session, then ``flow/final.tcl`` into
+an ``eco_final`` folder, then sign-off's ``--only
+power,slack,clocks,electrical,goals`` and ``scripts/check_clocks.tcl``).
+
+Trial e0 ran the first four steps with the incremental detailed route and a
+retry after DRT-1231. The router stopped on the same pin as build C's ECO
+(``u_fir.g_sat[2].scaled[3]/SE``, a scan flop beside the core's left edge
+whose cell and neighbours no step had moved: a probe stopped the ECO before
+its detailed route and compared every cell within 3 um). Run again in the
+same session, the router kept its broken state: 60 passes of 0 s with the
+same 225 violations. It was stopped. From then on each detailed route of the
+variant's ECO starts from the global route's guides with every signal wire
+destroyed.
+
+Trial e1 (19:45 to 20:28, 8 threads): the active coefficients' gate got one
+SLVT BUFx4 after it (its 240 sinks lay at 238.2 to 257.4 ps against a latest
+unscheduled sink at 324.6 ps), nine clock cells on the latest unscheduled
+branches went to their SLVT twins (the capture bank's leaf buffer, the
+configuration file's gate, four working-coefficient gates, three LVT leaf
+buffers), and eight weak drivers went one size up. The release's port capture
+step then delayed two leaves instead of seven. The two full detailed routes
+took about 16 and 12 minutes, with 0 violations. The ECO's setup repair
+stopped at +9.8 ps on the active gate's enable from ``win_valid``, and hold
+repair added 22 buffers. Sign-off on the result::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        5 of 5 items passed
+   FAIL  clocks       20 of 22 items passed
+         fail slew/func/TT: 63.076 ps (at most 60), u_capture.g_channel[1].g_bank[0].u_bank.wdata[68]$_DFF_P_/CLK; 13 of 4692 pins over
+   figures: power_mw=142.09 setup_slack_ns=0.008466 hold_slack_ns=0.010936 cell_power_mw=18.815
+
+Port-register skew fell to 39.8 ps (limit 45.7 ps) and ``check_clocks.tcl``
+passed every line: skew 64.9 ps at SS and 55.0 ps at FF (build C: 86.3 and
+68.9 ps), insertion 346.1 ps at SS at an accumulator-lane gradient register
+of the skew schedule, offsets within 9.3 ps of plan. Setup at SS was +8.5 ps,
+1.5 ps short of the +10 ps margin, held by the active gate's enable check;
+hold at FF +10.9 ps.
+
+The clock-pin slew miss is new: the 13 registers of one capture write-data
+leaf read 59.0 ps at SS on the routing stage's wires and 64.9 ps once the
+ECO had routed every wire again. Their leaf buffer (SLVT BUFx16f) stood
+60 um from them, at the SRAM edge; three early-port leaves of the skew
+schedule stood 37 to 48 um from theirs (54 to 63 ps at SS). Two changes
+followed, in the settings of the recorded run:
+
+- the delay buffer of an early gate goes ahead of the gate's clock pin, not
+  after the gate, so that the gate's enable check gains the same time as its
+  registers;
+- a leaf buffer whose registers read more than 52 ps at SS moves to the
+  middle of its registers (four leaves on build C's database).

@@ -279,3 +279,21 @@ macros' typical-only views and is an estimate.
      - 
      - 40,791 cells placed
      - :doc:`power_1_3`
+   * - release 1.3, ECO trial e0 on build C's routed database (3a81b2a's steps without the moved delay buffer, incremental detailed route with a retry after DRT-1231, 8 threads): the router stopped on DRT-1231 at the same pin and, run again in the same session, repeated 60 empty passes with 225 violations; stopped
+     - ECO, stopped
+     - 
+     - 
+     - 
+     - 
+     - 225 (stopped)
+     - 
+     - :doc:`power_1_3`
+   * - release 1.3, ECO trial e1 on build C's routed database (the variant's ECO steps with full detailed routes, 8 threads, 19:45 to 20:28), then sign-off ``--only power,slack,clocks,electrical,goals``: 18.82 mW; slack, electrical and power pass; clocks fail on clock-pin slew 63.1 ps at TT on one capture leaf 60 um from its buffer; own clock check passes (skew 64.9 ps, insertion 346.1 ps)
+     - ECO, final
+     - +8.5
+     - 0
+     - +10.9 ps (FF)
+     - none
+     - 0
+     - 
+     - :doc:`power_1_3`
