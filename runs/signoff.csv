@@ -50,3 +50,21 @@ amxeq_slice_eco,setup_slack_ns,0.018843
 amxeq_slice_eco,synth_cells,39211
 amxeq_slice_eco,timed_endpoints,22438
 amxeq_slice_eco,wire_length_um,388094
+amxeq_slice_lp,bench_chain_latency_cycles,2
+amxeq_slice_lp,bench_lms_block_cycles,24586
+amxeq_slice_lp,bench_samples_per_cycle,4
+amxeq_slice_lp,bench_window_latency_cycles,6
+amxeq_slice_lp,cell_area_um2,6217.73
+amxeq_slice_lp,cell_power_mw,18.8283
+amxeq_slice_lp,core_area_um2,38214.8
+amxeq_slice_lp,die_area_um2,39999.4
+amxeq_slice_lp,excepted_endpoints,154
+amxeq_slice_lp,exceptions,22
+amxeq_slice_lp,hold_slack_ns,0.007982
+amxeq_slice_lp,max_delays_ns,10.9143
+amxeq_slice_lp,period_ns,0.914286
+amxeq_slice_lp,power_mw,142.102
+amxeq_slice_lp,setup_slack_ns,0.011319
+amxeq_slice_lp,synth_cells,38800
+amxeq_slice_lp,timed_endpoints,22442
+amxeq_slice_lp,wire_length_um,440546
