@@ -351,3 +351,114 @@ followed, in the settings of the recorded run:
   registers;
 - a leaf buffer whose registers read more than 52 ps at SS moves to the
   middle of its registers (four leaves on build C's database).
+
+Trial e3 ran the same steps with both changes (6e6b9dc's settings, 4
+threads, 20:40 to 21:51 beside the recorded run). The four far leaves moved
+by 37 to 60 um, and sign-off ``--only slack,clocks,electrical`` passed all
+three groups: clock-pin slew 55.2 ps at TT, port-register skew 29.9 ps,
+setup at SS +9.1 ps, hold at FF +8.6 ps. ``check_clocks.tcl`` read skew
+72.5 ps at SS and 63.9 ps at FF and insertion 344.7 ps. The moved capture
+leaf made hold at the SRAM inputs of its bank 9.1 ps short before the ECO's
+hold repair, which mended it with 13 buffers.
+
+Recorded run
+------------
+
+``make RELEASE=1.3 NUM_THREADS=14 signoff`` on a clean clone of 6e6b9dc with
+an empty build folder (20:40 to 22:24, 1 h 44 min). Every stage up to the
+routed database came out as build C's: the ECO read the same arrivals
+(unscheduled sinks at 238.2 to 324.6 ps at SS). The ECO delayed the active
+gate by one SLVT BUFx4 ahead of its clock pin, swapped 9 clock cells on the
+latest branches to SLVT, moved 4 far leaf buffers, sized 8 slew drivers up,
+and delayed 1 port leaf of its own. After the first detailed route its setup
+repair resized 68 cells (+15.7 ps in the flow, scan_en at 0) and its hold
+repair added 9 buffers (+12.1 ps). Sign-off ended::
+
+   FAIL  electrical   13 of 15 items passed
+         fail pending/slew/func/SS: nothing fails under the pending row amxeq_slice_lp:electrical:slew/func/SS: remove the row
+   FAIL  slack        36 of 37 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row amxeq_slice_lp:slack:setup/func/SS: remove the row
+   FAIL  clocks       22 of 26 items passed
+         fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row ...
+   figures: ... power_mw=142.1 period_ns=0.91429 setup_slack_ns=0.011319 hold_slack_ns=0.007982 ... cell_power_mw=18.828
+   SIGNOFF FAIL amxeq_slice_lp (not signed off): 24 passed; failed: slack, clocks, electrical
+
+Every item failed only because its pending row from builds B and C no
+longer had a miss under it; all checks on the design passed, and 18 figures
+went into ``runs/signoff.csv``. The pending rows were removed (da65cfd).
+Figures of the run:
+
+- standard cells 18.83 mW at SS, 22.17 mW at TT and 29.34 mW at FF (total
+  142.10, 145.44 and 152.61 mW; macros 123.27 mW), the TT and FF figures
+  from sign-off's power runs with ``-D power_corner=TT`` and ``FF`` on the
+  same database: 1.93 mW under release 1.1 at SS (20.76 mW)
+- ``func`` setup at SS, TT, FF: +11.3, +135.6, +186.3 ps; hold at SS, TT,
+  FF: +23.1, +18.2, +8.0 ps in both modes; ``shift`` setup +5,805.6 ps or
+  more
+- clock-pin slew 55.1 ps at TT, port-register skew 29.2 ps (limit 45.7 ps)
+- ``check_clocks.tcl``: skew 72.1 ps at SS and 66.4 ps at FF, insertion
+  344.2 ps at SS (``gradients[305]``, an accumulator-lane register of the
+  skew schedule) and 234.9 ps at FF, offsets within 11.5 ps of plan
+- ``check_cells.tcl``: hold buffers 3.44% of standard-cell area (2,934
+  cells, 213.9 of 6,217.7 um2), SLVT 5.88% of cells, starting utilization
+  54.19%; 44,614 placed cells
+- static IR drop on ``VDD`` 2.01% (12.7 mV) at SS and 1.56% (12.0 mV) at
+  FF, ``VSS`` 1.57% and 1.21%
+- scan shift 128 bits through each of 8 chains with 0 wrong, four-state
+  reset pass, floorplan check pass, pins 420 of 420, ``check_views.tcl``
+  pass, ``lane_compose.tcl`` pass with the chain input needing its data
+  288.8 ps before the mean edge and the chain output valid 175.4 ps after it
+  (limits 320 ps)
+
+Hold at FF ends 2.0 ps short of the +10 ps that the lane's flat timing
+needs (sign-off's limit is 0). The worst path runs from a write-data
+register of the capture leaf that the ECO moved
+(``u_capture.g_channel[1].g_bank[0].u_bank.wdata[89]``) into a FIR product
+register: the ECO repaired hold to +12.1 ps on the routes of its first
+detailed route, and its second full route took 4 ps of it. The worst paths
+of every mode and corner are in ``runs/worst_paths_grade_lp.txt`` (``make
+RELEASE=1.3 worst-paths``) and the routed layout is
+``runs/power_1_3_layout.png``.
+
+Split of the recorded run's power table (``scripts/power_split.py``),
+classes of 0.1 mW or more at SS::
+
+   class                                                    cells     SS mW     TT mW     FF mW
+   logic: u_fir arithmetic (XOR, XNOR, MAJ, FA, HA)          7546     4.155     4.979     6.639
+   logic: u_fir                                             11517     3.044     3.524     4.699
+   flip-flops: u_fir                                         1196     2.376     2.995     3.832
+   clock tree: leaf buffers, LVT                              137     1.373     1.750     2.414
+   logic: buffers from synthesis, u_fir                       775     0.946     1.157     1.515
+   clock tree: skew schedule cells, SLVT                       99     0.861     0.947     1.279
+   flip-flops: u_lms                                         1006     0.612     0.764     0.977
+   flip-flops: u_capture                                      410     0.610     0.660     0.865
+   clock tree: upper levels, SLVT                              89     0.553     0.610     0.844
+   clock tree: leaf buffers, SLVT                             158     0.499     0.462     0.645
+   buffers: long-wire repair                                  795     0.475     0.562     0.718
+   buffers: hold repair                                      2934     0.394     0.501     0.652
+   flip-flops: top level                                      497     0.361     0.450     0.572
+   logic: u_lms                                              3558     0.286     0.303     0.401
+   logic: buffers from synthesis, u_capture                   139     0.285     0.349     0.457
+   flip-flops: u_coef                                         832     0.179     0.185     0.234
+   logic: u_cfg                                               627     0.169     0.187     0.259
+   logic: no register downstream                             2695     0.164     0.170     0.217
+   logic: u_coef                                             3494     0.136     0.102     0.131
+   buffers: slew repair after the tree                        715     0.125     0.097     0.119
+   buffers: port buffers                                      407     0.124     0.156     0.197
+   logic: u_capture                                           196     0.119     0.148     0.190
+   flip-flops: u_loopback                                     131     0.109     0.138     0.176
+   flip-flops: u_cfg                                          471     0.108     0.135     0.176
+   flip-flops: u_chain                                         66     0.106     0.129     0.166
+   standard cells, total (taps, fill and decap not counted)  44614    18.828    22.171    29.335
+   SRAM macros (Liberty part only)                             17    52.274    52.274    52.274
+
+   leakage of the standard cells, inside the rows above
+   leakage: LVT                                                       0.320     0.033     0.018
+   leakage: RVT                                                       0.028     0.002     0.001
+   leakage: SLVT                                                      0.440     0.068     0.042
+
+Against release 1.1 at SS: the kept placement buffers (3.00 mW) are gone,
+the placement's own repairs added long-wire and slew buffers back (0.60 mW,
+against 0.12 mW of long-wire repair in release 1.1), the leaf buffers fell from 2.85 to 1.87 mW, the gated
+``coef_store`` registers from 0.67 to 0.18 mW, and hold buffers from 0.48
+to 0.39 mW. The FIR's other logic rose from 2.50 to 3.04 mW, as in build B.

@@ -297,3 +297,21 @@ macros' typical-only views and is an estimate.
      - 0
      - 
      - :doc:`power_1_3`
+   * - release 1.3, ECO trial e3 on build C's routed database (6e6b9dc's steps: delay ahead of the gate's clock pin, far leaves moved; 4 threads, 20:40 to 21:51), then sign-off ``--only slack,clocks,electrical``: all three pass, clock-pin slew 55.2 ps at TT, port-register skew 29.9 ps; own clock check skew 72.5 ps, insertion 344.7 ps
+     - ECO, final
+     - +9.1
+     - 0
+     - +8.6 ps (FF)
+     - none
+     - 0
+     - 
+     - :doc:`power_1_3`
+   * - release 1.3 recorded run: ``make RELEASE=1.3 NUM_THREADS=14 signoff`` on a clean clone of 6e6b9dc with an empty build folder (1 h 44 min); 18.83 mW at SS (TT 22.17, FF 29.34); SIGNOFF FAIL only on seven stale pending rows, every check on the design passing; 18 figures recorded; own scripts pass (skew 72.1 ps, insertion 344.2 ps, hold buffers 3.44%, SLVT 5.88%, pins 420 of 420, chain input 288.8 ps)
+     - sign-off
+     - +11.3
+     - 0
+     - +8.0 ps (FF)
+     - none
+     - 0
+     - 44,614 cells, 6,217.7
+     - :doc:`power_1_3`
