@@ -419,6 +419,51 @@ and supply pins as release 1.1.
 At the grade the lane grid keeps 0.95% of the supply at SS, against 1.09%
 beside release 1.1.
 
+Release 1.3 has release 1.1's macro power, die, supply pins and sign-off
+sources, with less standard-cell power. In its recorded run (``make
+RELEASE=1.3 signoff``, commit 6e6b9dc) the slice draws 142.1 mW at SS (about
+226 mA per rail at 0.63 V), 145.4 mW at TT and 152.6 mW at FF, of which the
+standard cells take 18.83, 22.17 and 29.34 mW (release 1.1: 20.76, 24.47 and
+32.65 mW) and the SRAMs 123.27 mW, assumed. Every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, release 1.3
+     - Slice's own drop, ``VDD``
+     - ``VSS``
+     - Limit
+     - Left for the lane grid
+     - Source
+   * - SS
+     - 2.01% (12.7 mV)
+     - 1.57% (9.9 mV)
+     - 3%
+     - 0.99%
+     - sign-off run, estimate
+   * - FF
+     - 1.56% (12.0 mV)
+     - 1.21% (9.3 mV)
+     - 3%
+     - 1.44%
+     - FF drop run, estimate
+
+The drop at SS is 0.10 points above release 1.1's although the slice draws
+less; its worst point on ``VDD`` is at an SRAM tap (``sram_tap0_3_5``). Why
+it rose was not looked into. The lane grid keeps 0.99% of the supply beside
+release 1.3, against 1.09% beside release 1.1.
+
+Release 1.3's hand-off views are built and checked like release 1.1's
+(``make RELEASE=1.3 handoff-views``, ``scripts/check_views.tcl`` passed in
+the recorded run). Its port budgets are release 1.1's; in the lane
+composition (``LANE_SPLIT=1``) its chain input needs its data 288.8 ps
+before the mean edge and its chain output is valid 175.4 ps after it, both
+inside 320 ps, and hold at FF on the lane's own paths is +26.9 ps or more.
+Inside the block, hold at FF ends at +8.0 ps, 2.0 ps under the +10 ps that
+flat timing in the lane asks for (4 to 6 ps worse than alone): a lane that
+times release 1.3 flat should expect up to about 2 ps of hold repair inside
+it.
+
 Hand-off views
 --------------
 

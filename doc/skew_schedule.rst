@@ -448,3 +448,101 @@ Every group lies within 7.4 ps of its plan at SS and 5.1 ps at FF (limit
 
 The hold cost of the offsets at FF is inside these buffers; hold at FF ends
 at +11.4 ps (sign-off, the recorded run).
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.1's schedule, ``flow/skew_schedule.csv`` as it
+stands, on its own tree (LVT leaf buffers; specification, section "Power
+recovery (release 1.3)"). The tree stage places the groups' delay cells for
+the new cells at SS and FF, as it always does, and the variant's ECO leaves
+the scheduled branches alone: its SLVT swaps and leaf moves stop at any
+branch that holds a scheduled sink. The figures below come from
+``scripts/check_clocks.tcl`` and the skew report in release 1.3's recorded
+run (``make RELEASE=1.3 signoff``, commit 6e6b9dc, on its ``eco_final``
+database), one session for each mode and corner; ``func`` and ``shift`` read
+the same. Rows of ``sram_early`` are estimates, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Planned SS
+     - As routed SS
+     - Largest sink SS
+     - Planned FF
+     - As routed FF
+     - Largest sink FF
+   * - ``sram_early``
+     - -50.0 ps
+     - -47.1 ps
+     - 56.3 ps
+     - -40.0 ps
+     - -33.9 ps
+     - 38.7 ps
+   * - ``acc_late_g0``
+     - +30.0 ps
+     - +25.4 ps
+     - 28.6 ps
+     - +7.0 ps
+     - +6.9 ps
+     - 10.4 ps
+   * - ``acc_late_g1``
+     - +30.0 ps
+     - +29.5 ps
+     - 32.9 ps
+     - +7.0 ps
+     - +6.4 ps
+     - 10.1 ps
+   * - ``acc_late_g2``
+     - +30.0 ps
+     - +19.7 ps
+     - 22.8 ps
+     - +7.0 ps
+     - +3.7 ps
+     - 7.4 ps
+   * - ``acc_late_g3``
+     - +30.0 ps
+     - +18.5 ps
+     - 22.7 ps
+     - +7.0 ps
+     - +3.1 ps
+     - 7.8 ps
+
+Every group lies within 11.5 ps of its plan at SS and 6.1 ps at FF (limit
+15 ps), and no sink is more than 56.3 ps off the reference (limit 100 ps).
+Lanes 2 and 3 come out 10 to 12 ps short of their +30 ps at SS. They read
+22.0 and 20.6 ps already on build C's routed database before any ECO (the
+same routed database as this run's): the tree stage tunes the delay cells
+on placement parasitics, and routing moved these branches against the
+reference, the mean of the unscheduled ``core_clk`` sinks (285.8 ps here).
+Each group still gains what its accumulate path needs: in the skew report,
+lane 1, the least, keeps +35.5 ps into its registers as built against
++6.0 ps with its offset taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, release 1.3
+     - SS
+     - FF
+     - Limit
+   * - skew among unscheduled ``core_clk`` and ``cfg_clk`` sinks (3,765)
+     - 72.1 ps
+     - 66.4 ps
+     - 80 ps
+   * - skew among ``mon_clk`` sinks (255)
+     - 5.9 ps
+     - 5.7 ps
+     - 80 ps
+   * - largest insertion delay, scheduled sinks included
+     - 344.2 ps (``gradients[305]``)
+     - 234.9 ps (``u_capture.window[20]``)
+     - 350 ps
+   * - hold buffers, share of standard-cell area
+     - 3.44% (2,934 cells, 213.9 of 6,217.7 um2)
+     -
+     - 10% (621.8 um2)
+
+The hold cost of the offsets at FF is inside these buffers; hold at FF ends
+at +8.0 ps (sign-off, the recorded run), 2.0 ps short of the +10 ps aim.
