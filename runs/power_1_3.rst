@@ -415,7 +415,9 @@ needs (sign-off's limit is 0). The worst path runs from a write-data
 register of the capture leaf that the ECO moved
 (``u_capture.g_channel[1].g_bank[0].u_bank.wdata[89]``) into a FIR product
 register: the ECO repaired hold to +12.1 ps on the routes of its first
-detailed route, and its second full route took 4 ps of it. The worst paths
+detailed route (flow timing), and sign-off read +8.0 ps on the routes of
+its second; how much of the 4.1 ps is the new routes and how much the flow's
+timing against sign-off's was not separated. The worst paths
 of every mode and corner are in ``runs/worst_paths_grade_lp.txt`` (``make
 RELEASE=1.3 worst-paths``) and the routed layout is
 ``runs/power_1_3_layout.png``.
