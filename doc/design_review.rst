@@ -655,7 +655,8 @@ implementation.
        in the lane's flat timing.
      - serious
      - Hold stays at least +10 ps at FF in both modes.
-     - sign-off's hold slack at FF in release 1.3's run
+     - sign-off's hold slack at FF in release 1.3's recorded run: +8.0 ps,
+       2.0 ps short (listed open in the README and the run record)
    * - L4
      - The power run's clock or window could be moved within sign-off's
        tolerance to lower the figure with no design change.
@@ -692,8 +693,9 @@ implementation.
      - second full build: ``func`` setup at SS -18.2 ps
        (``win_valid`` to ``active[201]``), port-register skew 59.1 ps
        against 45.7 ps at ``active[194]``; third full build (before its
-       ECO): -1.8 ps and 50.8 ps, so the gated branch still needs delay
-       after its gate
+       ECO): -1.8 ps and 50.8 ps, so the gated branch still needed delay;
+       the recorded run, with one SLVT BUFx4 ahead of the gate's clock pin
+       in the ECO: +11.3 ps and 29.2 ps
    * - R3
      - The trials used release 1.1's netlist (synthesized from release
        1.0's RTL), not the copy that release 1.3 synthesizes, so the
@@ -716,4 +718,5 @@ implementation.
        sign-off's clock checks.
      - second full build: skew 95.4 ps at SS (limit 80), insertion
        358.7 ps (limit 350), clock-pin slew 69.0 ps at TT (limit 60);
-       third full build: 86.3 ps, 349.3 ps, slew passing
+       third full build: 86.3 ps, 349.3 ps, slew passing; the recorded run,
+       after the variant's ECO steps: 72.1 ps, 344.2 ps, 55.1 ps
