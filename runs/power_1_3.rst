@@ -464,3 +464,35 @@ the placement's own repairs added long-wire and slew buffers back (0.60 mW,
 against 0.12 mW of long-wire repair in release 1.1), the leaf buffers fell from 2.85 to 1.87 mW, the gated
 ``coef_store`` registers from 0.67 to 0.18 mW, and hold buffers from 0.48
 to 0.39 mW. The FIR's other logic rose from 2.50 to 3.04 mW, as in build B.
+
+Release run
+-----------
+
+``make RELEASE=1.3 NUM_THREADS=14 SIGNOFF_FLAGS=--release signoff`` on a
+clean clone of da65cfd (the recorded figures in ``runs/signoff.csv``, the
+pending rows removed) beside the locked files, with an empty build folder
+(22:19 to 00:05, 1 h 46 min; make exited 0)::
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  record       20 of 20 items passed
+   figures: ... power_mw=142.1 period_ns=0.91429 setup_slack_ns=0.015027 hold_slack_ns=0.008843 ... cell_power_mw=18.829
+   SIGNOFF PASS amxeq_slice_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own script passed: ``check_clocks.tcl`` (skew 72.4 ps at SS and
+66.5 ps at FF, insertion 344.3 and 235.2 ps, offsets within 11.0 ps of plan
+at SS and 6.6 ps at FF), ``check_cells.tcl`` (hold buffers 3.44%, SLVT
+5.88%, starting utilization 54.19%), scan shift through 8 chains, the
+floorplan check, pins 420 of 420, the four-state reset simulation,
+``check_views.tcl`` and ``lane_compose.tcl`` (chain input 286.6 ps, chain
+output 172.4 ps). The FF power and drop run read 152.61 mW and passed.
+
+Every stage database up to the clock tree is byte for byte the recorded
+run's (``cts.odb`` md5 4637b0cf...); the routing stage's database is not
+(the detailed router), so the ECO's repairs differed a little (67 cells
+resized and 14 hold buffers, against 68 and 9) and the figures moved inside
+the record's bars: standard cells 18.829 mW against 18.828 mW, ``func``
+setup at SS +15.0 ps against +11.3 ps, hold at FF +8.8 ps against +8.0 ps,
+clock-pin slew 55.1 ps at TT, port-register skew 29.6 ps, IR drop 2.01% at
+SS. Hold at FF stays short of the +10 ps aim in both runs.

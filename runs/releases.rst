@@ -36,3 +36,32 @@ builds the grade in ``build/grade_150`` from synthesis on, at the grade's clock 
 The timing plan (class table of the first placement, causes and fixes) is in ``doc/spec.rst``, section "Timing plan of the grade"; its review and the closure findings are in ``doc/design_review.rst``; every trial and run is in ``runs/grade_150.rst`` and the runs table. The grade's worst paths are in ``runs/worst_paths_grade_150.txt`` and its layout in ``runs/grade_150_layout.png``.
 
 Release 1.2 is the 150 GS/s grade, built by commit dbe06ee and recorded at c924935. Its recorded run, ``make GRADE=150 NUM_THREADS=8 signoff`` on a clean clone with an empty build folder (1 h 57 min), ended ``SIGNOFF PASS amxeq_slice_150: 27 passed`` (lock not applicable in that clone) with every own script passing, and wrote its 17 figures. Its release run, ``make signoff GRADE=150 NUM_THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of c924935 with an empty build folder (1 h 47 min), ended ``SIGNOFF PASS amxeq_slice_150: 29 passed`` with the lock and record checks (19 of 19), every own script passing and the same figures; every stage output up to the routed database before the ECO is byte for byte the recorded run's (``runs/grade_150.rst``). The grade keeps release 1.1's outline, pins and function at every port; its LEF matches release 1.1's pin table in 420 of 420 pins.
+
+Release 1.3, the power recovery
+-------------------------------
+
+Release 1.3 is release 1.1's slice, at release 1.1's clocks, port budgets,
+die, pins and function, with at most 19.0 mW of standard-cell power on the
+whole workload at SS. Its limits are ``signoff/amxeq_slice_lp.limits.toml``
+and its configuration ``signoff/amxeq_slice_lp.toml``, which records its own
+rows in ``runs/signoff.csv``. ``make RELEASE=1.3`` builds it in
+``build/grade_lp`` from synthesis on: release 1.1's RTL with the clock-gate
+patch ``power/coef_gate.patch`` (proved equal at every port by
+``formal/coef_gate.sby``), then the release scripts with the variant's
+settings (``flow/grade_lp/settings.tcl``): virtual timing-driven repair in
+global placement, setup repair at placement with ``scan_en`` at 0, LVT leaf
+buffers, and the ECO steps that close the tree on the routed database.
+
+Builds A to C and the ECO trials are in ``runs/power_1_3.rst``. The
+recorded run, ``make RELEASE=1.3 NUM_THREADS=14 signoff`` on a clean clone
+of 6e6b9dc with an empty build folder (1 h 44 min), passed every check on
+the design and wrote 18 figures; its verdict was FAIL only on seven pending
+rows of builds B and C with no miss left under them, which da65cfd removed.
+The release run, ``make RELEASE=1.3 NUM_THREADS=14 SIGNOFF_FLAGS=--release
+signoff`` on a clean clone of da65cfd beside the locked files with an empty
+build folder (1 h 46 min), ended ``SIGNOFF PASS amxeq_slice_lp: 29 passed``
+(lock 3 of 3, record 20 of 20), with every own script passing. Standard
+cells draw 18.83 mW at SS (22.17 mW at TT, 29.34 mW at FF), 1.93 mW under
+release 1.1. ``func`` setup at SS is +15.0 ps; hold at FF is +8.8 ps, short
+of the +10 ps that the lane's flat timing asks for. Release 1.1's 29 and
+release 1.2's 23 stage keys are unchanged (``make stage-keys`` at da65cfd).

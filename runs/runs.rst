@@ -315,3 +315,12 @@ macros' typical-only views and is an estimate.
      - 0
      - 44,614 cells, 6,217.7
      - :doc:`power_1_3`
+   * - release 1.3 release run: ``make RELEASE=1.3 NUM_THREADS=14 SIGNOFF_FLAGS=--release signoff`` on a clean clone of da65cfd beside the locked files, empty build folder (1 h 46 min): ``SIGNOFF PASS amxeq_slice_lp: 29 passed`` (lock 3 of 3, record 20 of 20), every own script passing; 18.83 mW at SS
+     - sign-off, release bars
+     - +15.0
+     - 0
+     - +8.8 ps (FF)
+     - none
+     - 0
+     - 44,617 cells, 6,217.9
+     - :doc:`power_1_3`

@@ -10,7 +10,7 @@ The routed layouts are in `runs/layout.png` (release 1.1), `runs/grade_150_layou
 
 - Release 1.1, the slice at 1.09375 GHz, is signed off (`SIGNOFF PASS amxeq_slice_eco` with the release bars). Release 1.0 before it is signed off too.
 - Release 1.2, the same slice at 1.171875 GHz for a 150 GS/s lane, is signed off (`SIGNOFF PASS amxeq_slice_150` with the release bars).
-- Release 1.3, release 1.1's slice with at most 19.0 mW of standard-cell power, draws 18.83 mW at SS. Its recorded run (`make RELEASE=1.3 signoff`, clean clone of 6e6b9dc) passed every check on the design and recorded its figures; its verdict was FAIL only on seven pending rows from the earlier builds that no longer had a miss under them, since removed. RELEASE13_STATUS Hold at FF ends at +8.0 ps, 2.0 ps short of the +10 ps aim. The plan is in `doc/spec.rst`, section "Power recovery (release 1.3)", and the builds and runs in `runs/power_1_3.rst`.
+- Release 1.3, release 1.1's slice with at most 19.0 mW of standard-cell power, draws 18.83 mW at SS. Its recorded run (`make RELEASE=1.3 signoff`, clean clone of 6e6b9dc) passed every check on the design and recorded its figures; its verdict was FAIL only on seven pending rows from the earlier builds that no longer had a miss under them, since removed. Its release run, `make RELEASE=1.3 NUM_THREADS=14 SIGNOFF_FLAGS=--release signoff` on a clean clone of da65cfd with an empty build folder, ended **`SIGNOFF PASS amxeq_slice_lp: 29 passed`** (lock, and record 20 of 20) with every own script passing: release 1.3 is signed off. Hold at FF ends at +8.0 ps (recorded run) and +8.8 ps (release run), short of the +10 ps aim. The plan is in `doc/spec.rst`, section "Power recovery (release 1.3)", and the builds and runs in `runs/power_1_3.rst`.
 
 How each release was built, signed off and rebuilt is in `runs/releases.rst`.
 
@@ -86,7 +86,8 @@ Closed:
 - releases 1.0, 1.1 and 1.2, with the specification, interface specification, integration notes, design reviews and skew schedule in `doc/`; each own check seen to fail once on a bad input (`runs/own_checks.rst`)
 - release 1.3's groundwork: the variant `RELEASE=1.3` (`GRADE=lp`), its flow settings in `flow/grade_lp/settings.tcl`, the clock-gate patch `power/coef_gate.patch` with its proof `formal/coef_gate.sby` (k-induction, smtbmc with Yices, in CI), release 1.1's power split by class (`scripts/power_split.py`), the flow estimate `scripts/power_estimate.tcl` and its error against sign-off, the plan and its two reviews
 - mutant 22 of release 1.3's RTL (`coef_store.v:145`, the set address loaded in every cycle) survives the testbench as mutant 21 does in release 1.1's, and `formal/mutant21.sby` proves it equivalent in both files (task `patched`, in CI)
-- the stage keys of release 1.1 (29 stages) and release 1.2 (23 stages) are unchanged by release 1.3's work (`make stage-keys`)
+- release 1.3, the power recovery: 18.83 mW of standard-cell power at SS against 19.0 mW (release 1.1: 20.76 mW), signed off with the release bars (`runs/power_1_3.rst`), with its skew schedule section in `doc/skew_schedule.rst` and its power and drop in `doc/integration.rst`
+- the stage keys of release 1.1 (29 stages) and release 1.2 (23 stages) are unchanged by release 1.3's work (`make stage-keys` at da65cfd)
 
 Open:
 
