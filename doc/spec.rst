@@ -986,4 +986,4 @@ sinks spread by 86 ps or more at SS.
   build C's database that chose them (skew 86.3 to 64.9 ps, port-register
   skew 50.8 to 39.8 ps).
 
-What is still open is in ``signoff/pending``.
+With these steps release 1.3 is signed off at 18.83 mW (run record, section "Release run"). Hold at FF ends at +8.0 to +8.8 ps, short of the +10 ps aim; the README lists it with the other open items.
