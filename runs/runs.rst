@@ -324,3 +324,12 @@ macros' typical-only views and is an estimate.
      - 0
      - 44,617 cells, 6,217.9
      - :doc:`power_1_3`
+   * - release 1.3, ECO trial e4 on build C's routed database: the released ECO steps with a hold margin of 18 ps in the ECO's hold repair (not committed; 4 threads, low priority), then sign-off ``--only slack,clocks,electrical``: all three pass; 56 hold buffers in the ECO
+     - ECO, final
+     - +12.5
+     - 0
+     - +13.9 ps (FF)
+     - none
+     - 0
+     - 
+     - :doc:`power_1_3`

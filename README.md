@@ -92,7 +92,7 @@ Closed:
 Open:
 
 - release 1.3's clock tree is closed by its ECO on the routed database (a delay ahead of the active coefficients' gate, SLVT twins on the latest unscheduled branches, far leaf buffers moved to their registers); the tree stage alone leaves that gated branch early and the unscheduled sinks 86 ps apart at SS (build C), since the placement settings move the tree's mean about 20 ps later
-- release 1.3's ECO routes every signal wire again from the guides, since the incremental route stopped on DRT-1231; its hold repair left +12.1 ps at FF in the flow, and sign-off read +8.0 ps after the second full route, against the +10 ps aim
+- release 1.3's ECO routes every signal wire again from the guides, since the incremental route stopped on DRT-1231; its hold repair left +12.1 ps at FF in the flow, and sign-off read +8.0 ps (recorded run) and +8.8 ps (release run) after the second full route, against the +10 ps aim; a trial with an 18 ps hold margin in the ECO read +13.9 ps (trial e4, not yet in the variant's settings)
 - release 1.3's lanes 2 and 3 of the accumulator schedule end 10 to 12 ps short of their +30 ps at SS (limit 15 ps), as routed before the ECO; its IR drop at SS (2.01%) is 0.10 points above release 1.1's, not looked into
 - the testbench clocks run at whole picoseconds (914 ps and 854 ps)
 - the routing stage does not repeat exactly at a fixed thread count (the detailed router)
