@@ -500,7 +500,7 @@ SS. Hold at FF stays short of the +10 ps aim in both runs.
 Trial e4 took the hold miss on: build C's routed database through the
 released ECO steps with the ECO's hold margin at 18 ps instead of the
 release's 12 ps (a wrapper in a copy of the settings, not committed; 4
-threads at low priority, 23:06 to 00:20). Its hold repair added 56 buffers
+threads at low priority, 23:03 to 00:19). Its hold repair added 56 buffers
 (e3: 13), and sign-off ``--only slack,clocks,electrical`` on the result
 passed all three groups with hold at FF +13.9 ps and setup at SS +12.5 ps.
 Its power was not measured. The margin is left for the next build of the
