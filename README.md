@@ -10,7 +10,7 @@ The routed layouts are in `runs/layout.png` (release 1.1), `runs/grade_150_layou
 
 - Release 1.1, the slice at 1.09375 GHz, is signed off (`SIGNOFF PASS amxeq_slice_eco` with the release bars). Release 1.0 before it is signed off too.
 - Release 1.2, the same slice at 1.171875 GHz for a 150 GS/s lane, is signed off (`SIGNOFF PASS amxeq_slice_150` with the release bars).
-- Release 1.3, release 1.1's slice with at most 19.0 mW of standard-cell power, draws 18.83 mW at SS. Its recorded run (`make RELEASE=1.3 signoff`, clean clone of 6e6b9dc) passed every check on the design and recorded its figures; its verdict was FAIL only on seven pending rows from the earlier builds that no longer had a miss under them, since removed. Its release run, `make RELEASE=1.3 NUM_THREADS=14 SIGNOFF_FLAGS=--release signoff` on a clean clone of da65cfd with an empty build folder, ended **`SIGNOFF PASS amxeq_slice_lp: 29 passed`** (lock, and record 20 of 20) with every own script passing: release 1.3 is signed off. Hold at FF ends at +8.0 ps (recorded run) and +8.8 ps (release run), short of the +10 ps aim. The plan is in `doc/spec.rst`, section "Power recovery (release 1.3)", and the builds and runs in `runs/power_1_3.rst`.
+- Release 1.3, release 1.1's slice with at most 19.0 mW of standard-cell power, is signed off (`SIGNOFF PASS amxeq_slice_lp` with the release bars, clean clone of da65cfd) at 18.83 mW at SS. Hold at FF ends at +8.8 ps, short of the +10 ps aim. The plan is in `doc/spec.rst`, section "Power recovery (release 1.3)", and the builds and runs in `runs/power_1_3.rst`.
 
 How each release was built, signed off and rebuilt is in `runs/releases.rst`.
 
