@@ -55,7 +55,7 @@ The skew schedule, with each offset's path, reason, planned and as-routed values
 .ci/run
 ```
 
-is the test command and what CI runs (`make ci`): the generated vectors, the four-state reset simulation, the SBY proofs (mutant 21, the chain input ECO, release 1.3's clock-gate patch), sign-off's lock, design, bench, mutants and coverage checks on release 1.1's RTL, the 150 GS/s grade and release 1.3 side by side (each at its own clock through global placement, with the flow checks, release 1.1's pins and `--early`), and the release flow through global placement with its own checks and `--early`. It passed 7 of 7 in 21 min 21 s on a clean clone of f78b0bc under `env -i` with an empty HOME, at low priority beside release 1.3's release run.
+is the test command and what CI runs (`make ci`): the generated vectors, the four-state reset simulation, the SBY proofs (mutant 21, the chain input ECO, release 1.3's clock-gate patch), sign-off's lock, design, bench, mutants and coverage checks on release 1.1's RTL, the 150 GS/s grade and release 1.3 side by side (each at its own clock through global placement, with the flow checks, release 1.1's pins and `--early`), and the release flow through global placement with its own checks and `--early`. It passed 7 of 7 in 24 min 36 s on a clean clone of 8249975 under `env -i` with an empty HOME.
 
 ```
 make signoff                                  # release 1.1
