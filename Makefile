@@ -4,6 +4,9 @@ GRADE       ?=
 ifeq ($(RELEASE),1.3)
 override GRADE := lp
 endif
+ifeq ($(RELEASE),1.4)
+override GRADE := sp
+endif
 BUILD_ROOT  ?= build
 # Its folder and netlist override what a caller's command line or environment gives.
 ifeq ($(GRADE),)
@@ -93,10 +96,10 @@ stage-keys:
 	@awk '$$2 != $$3 { changed++ } END { print NR " stages, " changed + 0 " keys changed" }' $(BUILD_DIR)/stage_keys.txt
 
 # A variant's RTL: release 1.1's, laid out by make eco-rtl, unless the variant patches it further
-# (release 1.3, GRADE=lp: make lp-rtl).
-GRADE_RTL        = $(if $(filter lp,$(GRADE)),$(LP_RTL),$(ECO_RTL))
-GRADE_RTL_TARGET = $(if $(filter lp,$(GRADE)),lp-rtl,eco-rtl)
-GRADE_RTL_INPUTS = $(if $(filter lp,$(GRADE)),$(LP_PATCHES))
+# (release 1.3, GRADE=lp: make lp-rtl; release 1.4, GRADE=sp: make sp-rtl).
+GRADE_RTL        = $(if $(filter sp,$(GRADE)),$(SP_RTL),$(if $(filter lp,$(GRADE)),$(LP_RTL),$(ECO_RTL)))
+GRADE_RTL_TARGET = $(if $(filter sp,$(GRADE)),sp-rtl,$(if $(filter lp,$(GRADE)),lp-rtl,eco-rtl))
+GRADE_RTL_INPUTS = $(if $(filter sp,$(GRADE)),$(LP_PATCHES) $(SP_PATCHES),$(if $(filter lp,$(GRADE)),$(LP_PATCHES)))
 
 # SYNTHESIS
 # ABC's target follows the release core period unless a clock grade gives CORE_PERIOD_PS.
@@ -217,20 +220,25 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The 150 GS/s grade and release 1.3 have the same checks (flow/grade.mk, ci-grade), each in its own
-# folder. They run side by side, on 7 threads each, and print their logs one after the other.
-.PHONY: ci-lp ci-variants
+# The 150 GS/s grade and release 1.4 have the same checks (flow/grade.mk, ci-grade), each in its own
+# folder, and release 1.4 adds its spare check. They run side by side, on 7 threads each, and print
+# their logs one after the other. Release 1.4 supersedes release 1.3 here; make ci-lp still runs
+# release 1.3's.
+.PHONY: ci-lp ci-sp ci-variants
 ci-lp:
 	@$(MAKE) --no-print-directory RELEASE=1.3 BUILD_ROOT=$(BUILD_DIR) ci-grade
+
+ci-sp:
+	@$(MAKE) --no-print-directory RELEASE=1.4 BUILD_ROOT=$(BUILD_DIR) ci-grade
 
 ci-variants:
 	@mkdir -p $(CI_DIR); \
 	$(MAKE) --no-print-directory NUM_THREADS=7 ci-grade > $(CI_DIR)/ci_grade.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory NUM_THREADS=7 ci-lp > $(CI_DIR)/ci_lp.log 2>&1 & lp=$$!; \
-	wait $$grade; grade_status=$$?; wait $$lp; lp_status=$$?; \
+	$(MAKE) --no-print-directory NUM_THREADS=7 ci-sp > $(CI_DIR)/ci_sp.log 2>&1 & sp=$$!; \
+	wait $$grade; grade_status=$$?; wait $$sp; sp_status=$$?; \
 	echo "-- ci-grade"; cat $(CI_DIR)/ci_grade.log; [ $$grade_status -eq 0 ] || echo "FAILED: ci-grade"; \
-	echo "-- ci-lp"; cat $(CI_DIR)/ci_lp.log; [ $$lp_status -eq 0 ] || echo "FAILED: ci-lp"; \
-	[ $$grade_status -eq 0 ] && [ $$lp_status -eq 0 ]
+	echo "-- ci-sp"; cat $(CI_DIR)/ci_sp.log; [ $$sp_status -eq 0 ] || echo "FAILED: ci-sp"; \
+	[ $$grade_status -eq 0 ] && [ $$sp_status -eq 0 ]
 
 # Generated vectors must equal what their generator makes now.
 ci-vectors:
@@ -249,7 +257,8 @@ ci-fourstate:
 # reports as rc=0 because the task expects the failure. Release 1.3's coef_store, with the clock
 # gates of power/coef_gate.patch, holds the same state and drives the same ports as release 1.1's
 # in every cycle from a common state; its broken task drops a term of a gate's enable and must
-# fail.
+# fail. Release 1.4's kept nets (eco/spare_taps.patch) leave cfg_regs and core_cmd equal at their
+# ports; the broken task drops a term of the kept pending and must fail.
 ci-formal:
 	@mkdir -p $(BUILD_DIR)/formal $(CI_DIR)
 	sby -f --prefix $(BUILD_DIR)/formal/mutant21 formal/mutant21.sby > $(CI_DIR)/formal.log 2>&1 \
@@ -272,6 +281,13 @@ ci-formal:
 		|| { tail -20 $(CI_DIR)/coef_gate_broken.log; exit 1; }
 	grep -E "failed assertion coef_gate\." $(CI_DIR)/coef_gate_broken.log
 	grep -E "DONE \(FAIL, rc=0\)" $(CI_DIR)/coef_gate_broken.log
+	sby -f --prefix $(BUILD_DIR)/formal/spare_taps formal/spare_taps.sby prove > $(CI_DIR)/spare_taps.log 2>&1 \
+		|| { tail -20 $(CI_DIR)/spare_taps.log; exit 1; }
+	grep -E "successful proof by k-induction|DONE \(PASS, rc=0\)" $(CI_DIR)/spare_taps.log
+	sby -f --prefix $(BUILD_DIR)/formal/spare_taps formal/spare_taps.sby broken > $(CI_DIR)/spare_taps_broken.log 2>&1 \
+		|| { tail -20 $(CI_DIR)/spare_taps_broken.log; exit 1; }
+	grep -E "failed assertion spare_taps\." $(CI_DIR)/spare_taps_broken.log
+	grep -E "DONE \(FAIL, rc=0\)" $(CI_DIR)/spare_taps_broken.log
 
 ci-function: $(if $(filter 1.0,$(RELEASE)),,eco-rtl)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
@@ -308,6 +324,7 @@ signoff: $(SIGNED_STAGE) power-sources final-timing $(if $(GRADE),grade-design)
 	RTL_DIR=$(SIGNED_RTL) scripts/fourstate.sh > $(BUILD_DIR)/signoff/fourstate.log 2>&1 || status=1; \
 	tail -1 $(BUILD_DIR)/signoff/fourstate.log; \
 	$(MAKE) --no-print-directory skew-report || status=1; \
+	$(if $(filter sp,$(GRADE)),$(MAKE) --no-print-directory sp-records || status=1;) \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	$(MAKE) --no-print-directory pictures || status=1; \
 	FINAL_DB=$(SIGNED)/amxeq_slice.odb $(OPENROAD) scripts/port_registers.tcl \

@@ -987,3 +987,113 @@ sinks spread by 86 ps or more at SS.
   skew 50.8 to 39.8 ps).
 
 With these steps release 1.3 is signed off at 18.83 mW (run record, section "Release run"). Hold at FF ends at +8.0 to +8.8 ps, short of the +10 ps aim; the README lists it with the other open items.
+
+Spare cells and repeatable builds (release 1.4)
+-----------------------------------------------
+
+Release 1.4 is release 1.3's slice (RTL with the clock-gate patch, clocks,
+port budgets, die, pins and pin order, function at every port, at most
+19.0 mW of standard-cell power on the whole workload at SS) built from
+synthesis with spare cells, so that a late fix can be made as a metal-only
+change. It is built by ``make RELEASE=1.4`` in ``build/grade_sp`` and signed
+off with ``signoff/amxeq_slice_sp.toml``, whose limits add setup of at least
++10 ps at SS and hold of at least +10 ps at FF as goals. Its sessions read
+release 1.3's settings first and then ``flow/grade_sp/settings.tcl``.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/grade_sp/spares.tcl`` inserts the spares once global placement has
+spread the logic and before the scan chains are stitched, so that the
+legalizer places them and the stitcher puts the spare flip-flops into the
+chains of their clocks.
+
+- Gate clusters of 2 NAND2x1, 2 NOR2x1, 2 INVx1, 1 XOR2x1, 1 XNOR2x1,
+  1 AO22x1 and 1 BUFx2, with a TIEHIx1 that holds the inverters' and the
+  buffer's inputs and a TIELOx1 that holds the rest. Outputs are open, and
+  gates, ties and tie nets are dont_touch. A cluster takes the threshold
+  voltage that most of its twenty nearest cells have.
+- One cluster in each 25 um square of the core that holds row area outside
+  the macros' 3 um keep-out, at the free point nearest the square's centre.
+  Cells in the 6 um channels between macros can still lie farther than
+  20 um from every cluster, and each such cell gets one beside it.
+- Extra clusters beside what release 1.5's change taps: 12 around the DAC
+  output registers, one beside the CONTROL write decode and one beside the
+  STATUS read path. The change needs 69 gates (28 NAND2, 33 NOR2, 4 INV,
+  4 AO22, ``eco/full_scale/needs.csv``), mostly the four bytes' full-scale
+  detect, and the spares within 20 um of the tapped registers hold at least
+  twice that of every function.
+- Six SDFHx1 spare flip-flops with D on a TIELO of their own, not
+  dont_touch: two of ``core_clk`` among the DAC output registers, one beside
+  the configuration request logic and one beside the LMS control, one of
+  ``cfg_clk`` beside the configuration file and one of ``mon_clk`` beside
+  the monitor receiver. Each hangs on its clock's ungated net, so that the
+  tree builder puts it on a leaf of the registers around it.
+
+``scripts/check_spares.tcl`` counts them by function and clock and checks
+their ties, dont_touch, chain membership, the distance from every cell to
+the nearest spare of each function (at most 25 um) and the spares beside
+the tapped logic against twice the change's need. It runs in CI on the
+placed database and in ``make signoff`` on the signed one, where
+``scripts/spare_table.tcl`` writes the spare table for the hand-off.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.3's tree stage balanced its leaves on the placement estimate,
+with the clock nets modelled on M5. On the recorded run's tree database that
+estimate read each unscheduled leaf 27.8 ps later to 12.4 ps earlier than
+the routed wires, so the stage left the sinks 80.2 ps apart and the routed
+database had them 86.4 ps apart, with the active coefficients' gated branch
+early. Parasitics of a global route of the same database read every leaf
+10.8 to 29.7 ps later than routed, a spread of 19 ps. After the release's
+own balance and before the clock nets are repaired, release 1.4's tree
+stage therefore:
+
+- moves every leaf buffer that stands more than 25 um from the middle of
+  its registers there (the release's delay buffers sit at their driver),
+- routes the design globally with the routing stage's layers and
+  adjustments and reads its parasitics,
+- gives each gated branch and each leaf whose earliest unscheduled sink is
+  more than 60 ps before the latest SLVT BUFx4 delay buffers of about
+  18 ps each, up to the latest sink,
+- swaps non-SLVT clock cells ahead of unscheduled sinks later than 335 ps
+  to their SLVT twins,
+
+and measures again. ``scripts/check_clocks.tcl`` then runs on the tree
+stage's database with global-route parasitics (``TREE_PARASITICS``), and
+``scripts/leaf_table.tcl`` with ``scripts/leaf_shift.py`` tabulates every
+leaf at the tree stage, routed before the ECO and signed, at SS and FF.
+The ECO keeps the release's port-capture leaf tuning and adds no other
+clock cell.
+
+ECO route
+~~~~~~~~~
+
+Release 1.3's ECO destroyed every signal wire, since its incremental route
+stopped on DRT-1231 at ``u_fir.g_sat[2].scaled[3]/SE``. That flop sits at
+the west end of a row in a 6 um channel between macros, and neither its
+scan-enable net (33 pins) nor any of their cells was changed, moved or
+resized by the ECO, and a fresh pin access left its preferred access point
+where it was. The router raises the error while it sets up a region around
+a changed net, for a pin that the region's existing wires reach but none
+of whose access points lie inside the region. With that one net's wire
+destroyed as well, the same ECO route ended with no violation. Release
+1.4's ECO destroys the wires of the nets on new, moved or resized cells, as
+the release ECO does, and before each detailed route runs the router's
+first iteration on a copy of the database in a session of its own; the
+wires of the nets on any pin that it reports are destroyed too. The ECO's
+log gives the nets routed again against all nets. Hold is repaired with an
+18 ps margin, against the release's 12.
+
+Repeatable build
+~~~~~~~~~~~~~~~~
+
+Release 1.3's recorded and release runs had identical databases up to the
+tree stage and different routed ones. Four runs of the routing stage's
+steps up to detailed routing on the recorded run's tree database, two with
+address-space randomization and two without, gave identical global-route
+guides and identical cells, places and connections. The run record gives
+the comparison of two detailed routes of one input. The release run
+records a digest of every GDS layer (``scripts/gds_layers.py``) in
+``runs/``, and ``scripts/base_guard.py`` compares a rebuild with it.

@@ -19,6 +19,8 @@ ci-grade: grade-design global_place
 		| tee $(CI_DIR)/grade_sessions.log; grep -q '^grade sessions: pass' $(CI_DIR)/grade_sessions.log || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function || status=1; \
 	$(MAKE) --no-print-directory ci-checks || status=1; \
+	$(if $(filter sp,$(GRADE)),CHECK_DB=$(BUILD_DIR)/place/global_place.odb $(OPENROAD) scripts/check_spares.tcl \
+		> $(BUILD_DIR)/place/check_spares.log 2>&1 || status=1; sed -n '/^\(MISS\|spare check\)/p' $(BUILD_DIR)/place/check_spares.log;) \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/global_place.odb --out $(CI_DIR)/early || status=1; \
 	exit $$status
 else

@@ -14,6 +14,7 @@ handoff: $(SIGNED_STAGE)
 handoff-views:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(BUILD_DIR)/handoff_checks
 	cp $(addprefix $(SIGNED)/,$(HANDOFF_VIEWS)) doc/skew_schedule.rst $(HANDOFF)/
+	$(if $(filter sp,$(GRADE)),cp $(SIGNED)/amxeq_slice_spares.csv $(HANDOFF)/)
 	@status=0; \
 	FINAL_DIR=$(SIGNED) VIEWS_DIR=$(HANDOFF) CHECK_LOG_DIR=$(BUILD_DIR)/handoff_checks \
 		$(OPENROAD) scripts/check_views.tcl > $(BUILD_DIR)/handoff_checks/check_views.log 2>&1 || status=1; \

@@ -54,6 +54,7 @@ proc set_max_transition {args} {
     }
     sdc_set_max_transition {*}$args
 }
+source scripts/tree_parasitics.tcl
 source flow/one_corner.tcl
 source flow/clock_query.tcl
 set block [ord::get_db_block]

@@ -1,0 +1,364 @@
+# RELEASE 1.4, SPARE CELLS: FLOW SETTINGS
+# Release 1.4 is release 1.3's slice with spare cells. Its sessions read release 1.3's settings
+# first (flow/grade_lp/settings.tcl) and then these, which add the spares, move the clock-tree
+# balance of release 1.3's ECO into the tree stage, and keep the ECO to the release's own steps.
+namespace eval sp {
+    variable script [expr {[info exists ::env(GRADE_SCRIPT)] ? [file tail $::env(GRADE_SCRIPT)] : ""}]
+    variable root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+}
+
+# SPARE CELLS
+if {$::sp::script eq "global_place.tcl"} {
+    source [file join $::sp::root flow grade_sp spares.tcl]
+    rename global_placement ::sp::lp_global_placement
+    proc global_placement {args} {
+        ::sp::lp_global_placement {*}$args
+        ::sp::insert_spares
+    }
+}
+
+# CLOCK TREE
+# Release 1.3's tree stage balanced its leaves on the placement estimate, which has the clock nets
+# on M5. The router puts the core_clk trunk higher, so that estimate read the LVT leaves of the
+# main tree 24 ps later than the routed wires and the small gated trees about right (build C and
+# the recorded run of release 1.3: shift -27.8 to +12.4 ps, unscheduled sinks 80.2 ps apart at the
+# tree stage and 86.4 ps routed). Parasitics from a global route of the tree stage's database read
+# every leaf 11 to 30 ps later than routed, a spread of 19 ps (leaf table of the recorded run).
+# The tree stage therefore measures its leaves once more on global routes, after the release's
+# own balance and before the clock nets are repaired, and:
+#   - moves every leaf buffer that stands more than far_leaf um from its registers to their middle
+#     (release 1.3's ECO moved four, 37 to 60 um away, whose clock pins read 59 to 65 ps of slew),
+#   - delays each gated branch and each leaf whose earliest unscheduled sink lies more than
+#     skew_target ps before the latest (the active coefficients' gate, 51 ps early in release 1.3),
+#     with SLVT BUFx4 of about delay_step ps each, as long as its latest sink stays below the latest,
+#   - swaps non-SLVT clock cells ahead of unscheduled sinks later than insertion_limit minus
+#     insertion_margin to their SLVT twins.
+# The global-route figures stand about 20 ps above the routed ones, which the margins keep.
+namespace eval sp {
+    variable far_leaf 25.0
+    variable skew_target 60.0
+    variable delay_step 18.0
+    variable insertion_limit 350.0
+    variable insertion_margin 15.0
+    variable tree_balanced 0
+}
+
+proc ::sp::route_estimate {} {
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_macro_extension 2
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+}
+
+proc ::sp::unscheduled_spread {label} {
+    set arrivals [::lp::unscheduled_arrivals]
+    set values [dict values $arrivals]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set insertion 0.0
+    foreach clock {core_clk cfg_clk mon_clk} {
+        foreach iterm [tree_sinks [clock_port_net $clock]] {
+            set arrival [clock_arrival [iterm_name $iterm] ss max]
+            if {$arrival ne ""} {
+                set insertion [expr {max($insertion, $arrival)}]
+            }
+        }
+    }
+    puts [format "sp tree: %s, unscheduled sinks at SS %.1f to %.1f ps (%.1f ps apart), latest sink %.1f ps" \
+        $label $earliest $latest [expr {$latest - $earliest}] $insertion]
+    return $arrivals
+}
+
+proc ::sp::relocate_far_leaves {} {
+    variable far_leaf
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set moved 0
+    foreach clock {core_clk cfg_clk mon_clk} {
+        foreach net [tree_nets [clock_port_net $clock]] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+                continue
+            }
+            set sinks [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+                expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+            set leaf [expr {[llength $sinks] > 0}]
+            set x 0.0
+            set y 0.0
+            foreach sink $sinks {
+                set inst [$sink getInst]
+                if {[is_tree_buffer $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} {
+                    set leaf 0
+                    break
+                }
+                lassign [$inst getLocation] sink_x sink_y
+                set x [expr {$x + $sink_x}]
+                set y [expr {$y + $sink_y}]
+            }
+            if {!$leaf} {
+                continue
+            }
+            set buffer [$driver getInst]
+            set x [expr {int($x / [llength $sinks])}]
+            set y [expr {int($y / [llength $sinks])}]
+            lassign [$buffer getLocation] old_x old_y
+            set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+            if {$distance <= $far_leaf} {
+                continue
+            }
+            $buffer setLocation $x $y
+            puts [format "sp tree: leaf %s, %d registers, buffer %s moved %.1f um to their middle" \
+                [$net getName] [llength $sinks] [$buffer getName] $distance]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# Leaf nets below the tree's buffers with their unscheduled sinks' arrivals.
+proc ::sp::early_leaves {arrivals latest} {
+    variable skew_target
+    variable delay_step
+    set leaves {}
+    dict for {pin arrival} $arrivals {
+        lassign [split $pin /] inst_name pin_name
+        set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+        dict lappend leaves [[$iterm getNet] getName] [list $iterm $arrival]
+    }
+    set delayed 0
+    dict for {net_name sinks} $leaves {
+        set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            continue
+        }
+        set values [lmap sink $sinks {lindex $sink 1}]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set need [expr {($latest - $skew_target) - $low}]
+        if {$need <= 0} {
+            continue
+        }
+        set count [expr {int(round($need / $delay_step))}]
+        while {$count > 0 && $high + $count * $delay_step > $latest} {
+            incr count -1
+        }
+        if {$count == 0} {
+            continue
+        }
+        # every load of the leaf net moves behind the delay, scheduled ones too, so that the
+        # leaf keeps one arrival
+        set loads [lsearch -all -inline -not [lmap iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [insert_ahead $loads sp_leaf_delay${delayed}_$index BUFx4_ASAP7_75t_SL]
+            set loads [list [$buffer findITerm A]]
+        }
+        puts [format "sp tree: leaf %s, %d unscheduled sinks at %.1f to %.1f ps, need %.1f ps, %d delay buffers" \
+            $net_name [llength $sinks] $low $high $need $count]
+        incr delayed
+    }
+    return $delayed
+}
+
+# Late scheduled groups. A group of the skew schedule that lands later than its plan may lose
+# that much on its own branch: release 1.3's SLVT swaps run for its late sinks as if they were
+# unscheduled, with the other groups still kept out (trial t1: acc_late_g1 at +39.2 ps against
+# +30, and its sinks the latest of the design at 374 ps on global routes).
+proc ::sp::speed_late_groups {} {
+    set plan {}
+    set members {}
+    foreach row [read_schedule flow/skew_schedule.csv] {
+        dict set plan [dict get $row group] [dict get $row ss_ps]
+        dict set members [dict get $row group] [lmap iterm [query_sinks [dict get $row sinks]] {iterm_name $iterm}]
+    }
+    set reference {}
+    foreach iterm [tree_sinks [clock_port_net core_clk]] {
+        set pin [iterm_name $iterm]
+        set scheduled 0
+        dict for {group pins} $members {
+            if {$pin in $pins} {
+                set scheduled 1
+                break
+            }
+        }
+        if {!$scheduled} {
+            lappend reference [clock_arrival $pin ss]
+        }
+    }
+    set reference [mean $reference]
+    set late_groups {}
+    dict for {group pins} $members {
+        set offset [expr {[mean [lmap pin $pins {clock_arrival $pin ss}]] - $reference}]
+        if {$offset > [dict get $plan $group] + 5} {
+            puts [format "sp tree: group %s at %+.1f ps against %+.1f planned" $group $offset [dict get $plan $group]]
+            lappend late_groups $group
+        }
+    }
+    if {[llength $late_groups] == 0} {
+        return 0
+    }
+    rename read_schedule ::sp::stock_read_schedule
+    proc read_schedule {path} {
+        return [lmap row [::sp::stock_read_schedule $path] {
+            expr {[dict get $row group] in $::sp::late_groups ? [continue] : $row}
+        }]
+    }
+    set ::sp::late_groups $late_groups
+    set status [catch {::lp::speed_late_branches} result options]
+    rename read_schedule {}
+    rename ::sp::stock_read_schedule read_schedule
+    return -options $options $result
+}
+
+proc ::sp::balance_tree {} {
+    variable skew_target
+    variable delay_step
+    variable insertion_limit
+    variable insertion_margin
+    set moved [relocate_far_leaves]
+
+    route_estimate
+    set_case_analysis 0 [get_ports scan_en]
+    set arrivals [unscheduled_spread "global routes, before the balance"]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+    global_route -start_incremental
+    set ::lp::skew_target $skew_target
+    set ::lp::delay_step $delay_step
+    set gates [::lp::balance_gated_branches]
+    set leaves [early_leaves [::lp::unscheduled_arrivals] $latest]
+    set ::lp::insertion_limit $insertion_limit
+    set ::lp::insertion_margin $insertion_margin
+    set late [::lp::speed_late_branches]
+    incr late [speed_late_groups]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    unscheduled_spread "global routes, after the balance"
+    unset_case_analysis [get_ports scan_en]
+    puts "sp tree: far leaves moved $moved, gated branches delayed $gates, leaves delayed $leaves, late clock cells swapped to SLVT $late"
+
+    # The tree stage's own estimate stays the placement one from here on.
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+    }
+    estimate_parasitics -placement
+}
+
+if {$::sp::script eq "cts.tcl"} {
+    rename repair_clock_nets ::sp::stock_repair_clock_nets
+    proc repair_clock_nets {args} {
+        if {!$::sp::tree_balanced} {
+            set ::sp::tree_balanced 1
+            ::sp::balance_tree
+        }
+        ::sp::stock_repair_clock_nets {*}$args
+    }
+}
+
+# ECO ON THE ROUTED DATABASE
+# The tree stage now builds the balance, so release 1.3's clock steps in the ECO stay out and the
+# ECO keeps the release's port-capture leaf tuning. The data-slew sizing of release 1.3 stays: it
+# touches no clock cell. Hold is repaired with an 18 ps margin, against the release's 12, since
+# the last full route and the flow's difference from sign-off took 4 ps of release 1.3's margin
+# at FF (+8.0 and +8.8 ps left in its two runs, +13.9 ps with 18 in trial e4).
+if {$::sp::script eq "eco.tcl"} {
+    set ::lp::eco_started 1
+    rename detailed_route {}
+    rename ::lp::stock_detailed_route detailed_route
+
+    # Nets that never carry a wire (a tie's single pin) are counted once, before the ECO's changes.
+    proc ::sp::wired_nets {} {
+        set nets 0
+        set wired 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial]} {
+                incr nets
+                if {[$net getWire] ne "NULL"} {
+                    incr wired
+                }
+            }
+        }
+        return [list $nets $wired]
+    }
+
+    rename global_route ::sp::lp_global_route
+    proc global_route {args} {
+        if {![info exists ::sp::unwired]} {
+            lassign [::sp::wired_nets] nets wired
+            set ::sp::unwired [expr {$nets - $wired}]
+        }
+        ::sp::lp_global_route {*}$args
+        if {"-start_incremental" ni $args || [info exists ::sp::slew_sized]} {
+            return
+        }
+        set ::sp::slew_sized [::lp::size_slew_drivers]
+        puts "sp eco: slew drivers sized $::sp::slew_sized"
+        if {$::sp::slew_sized > 0} {
+            incr ::delayed
+        }
+    }
+
+    # Route probe. The incremental route of build C's ECO stopped on DRT-1231 at a scan-enable pin
+    # whose net and cells no step had touched (u_fir.g_sat[2].scaled[3]/SE, a flop at a row end
+    # in a 6 um channel between macros). The router raises it while it sets up a region around
+    # a changed net, for a pin that the region's existing wires reach but none of whose access
+    # points lie inside it (FlexDRWorker::initNet_term_helper). With that one net's wire destroyed
+    # as well, the same route ended clean (trial d2). Each ECO route therefore first runs the
+    # router's first iteration in a session of its own on a copy of the database, destroys the
+    # wires of every net on a pin that it reports, and only then routes.
+    proc ::sp::route_probe {} {
+        global out_dir
+        set block [ord::get_db_block]
+        for {set round 0} {$round < 3} {incr round} {
+            set copy $out_dir/route_probe$::sp::probe_count.odb
+            write_db $copy
+            set log $out_dir/route_probe$::sp::probe_count.log
+            incr ::sp::probe_count
+            set status [catch {exec env ROUTE_PROBE_DB=$copy timeout 1800 openroad -no_init -exit \
+                -threads [get_thread_count] [file join $::sp::root flow grade_sp route_probe.tcl] > $log 2>@1}]
+            set text [read [set stream [open $log]]][close $stream]
+            if {![string match "*route probe: done*" $text]} {
+                error "sp eco: the route probe did not finish, see $log"
+            }
+            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+            if {[llength $pins] == 0} {
+                puts "sp eco: route probe $round found no pin without an access point"
+                return
+            }
+            foreach {match pin} $pins {
+                set slash [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+                set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    error "sp eco: the route probe names $pin, which is no connected pin of the block"
+                }
+                set net [$iterm getNet]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr ::sp::probe_nets
+                }
+                puts "sp eco: route probe $round, $pin has no access point in its region, wire of [$net getName] destroyed"
+            }
+        }
+        error "sp eco: the route probe still finds pins without access points after three rounds"
+    }
+    set ::sp::probe_count 0
+    set ::sp::probe_nets 0
+
+    rename detailed_route ::sp::stock_detailed_route
+    proc detailed_route {args} {
+        ::sp::route_probe
+        lassign [::sp::wired_nets] nets wired
+        puts "sp eco: nets routed again [expr {$::sp::unwired - ($nets - $wired)}] of $nets, the route probe's\
+            $::sp::probe_nets included"
+        ::sp::stock_detailed_route {*}$args
+    }
+
+    rename repair_timing ::sp::lp_repair_timing
+    proc repair_timing {args} {
+        set index [lsearch -exact $args -hold_margin]
+        if {$index >= 0} {
+            lset args [expr {$index + 1}] 18
+        }
+        ::sp::lp_repair_timing {*}$args
+    }
+}
