@@ -1055,10 +1055,11 @@ stage therefore:
 - routes the design globally with the routing stage's layers and
   adjustments and reads its parasitics,
 - gives each gated branch and each leaf whose earliest unscheduled sink is
-  more than 60 ps before the latest SLVT BUFx4 delay buffers of about
+  more than 55 ps before the latest SLVT BUFx4 delay buffers of about
   18 ps each, up to the latest sink,
-- swaps non-SLVT clock cells ahead of unscheduled sinks later than 335 ps
-  to their SLVT twins,
+- swaps non-SLVT clock cells ahead of sinks later than 355 ps on global
+  routes (about 335 ps routed) to their SLVT twins, for unscheduled sinks
+  and for a scheduled group that lands more than 5 ps later than its plan,
 
 and measures again. ``scripts/check_clocks.tcl`` then runs on the tree
 stage's database with global-route parasitics (``TREE_PARASITICS``), and

@@ -31,14 +31,17 @@ if {$::sp::script eq "global_place.tcl"} {
 #   - delays each gated branch and each leaf whose earliest unscheduled sink lies more than
 #     skew_target ps before the latest (the active coefficients' gate, 51 ps early in release 1.3),
 #     with SLVT BUFx4 of about delay_step ps each, as long as its latest sink stays below the latest,
-#   - swaps non-SLVT clock cells ahead of unscheduled sinks later than insertion_limit minus
-#     insertion_margin to their SLVT twins.
-# The global-route figures stand about 20 ps above the routed ones, which the margins keep.
+#   - swaps non-SLVT clock cells ahead of unscheduled sinks later than insertion_limit plus
+#     route_bias minus insertion_margin to their SLVT twins.
+# The global-route figures stand about route_bias ps above the routed ones. Trial t1 swapped 65
+# clock cells at a threshold of 335 ps on global routes (about 315 ps routed), for sinks that
+# had 25 ps of room, so the threshold sits at 355 ps, 15 ps inside the routed limit.
 namespace eval sp {
     variable far_leaf 25.0
-    variable skew_target 60.0
+    variable skew_target 55.0
     variable delay_step 18.0
     variable insertion_limit 350.0
+    variable route_bias 20.0
     variable insertion_margin 15.0
     variable tree_balanced 0
 }
@@ -213,6 +216,7 @@ proc ::sp::balance_tree {} {
     variable skew_target
     variable delay_step
     variable insertion_limit
+    variable route_bias
     variable insertion_margin
     set moved [relocate_far_leaves]
 
@@ -226,7 +230,7 @@ proc ::sp::balance_tree {} {
     set ::lp::delay_step $delay_step
     set gates [::lp::balance_gated_branches]
     set leaves [early_leaves [::lp::unscheduled_arrivals] $latest]
-    set ::lp::insertion_limit $insertion_limit
+    set ::lp::insertion_limit [expr {$insertion_limit + $route_bias}]
     set ::lp::insertion_margin $insertion_margin
     set late [::lp::speed_late_branches]
     incr late [speed_late_groups]
@@ -313,8 +317,12 @@ if {$::sp::script eq "eco.tcl"} {
             write_db $copy
             set log $out_dir/route_probe$::sp::probe_count.log
             incr ::sp::probe_count
+            set threads [thread_count]
             set status [catch {exec env ROUTE_PROBE_DB=$copy timeout 1800 openroad -no_init -exit \
-                -threads [get_thread_count] [file join $::sp::root flow grade_sp route_probe.tcl] > $log 2>@1}]
+                -threads $threads [file join $::sp::root flow grade_sp route_probe.tcl] > $log 2>@1} message]
+            if {![file exists $log]} {
+                error "sp eco: the route probe did not start: $message"
+            }
             set text [read [set stream [open $log]]][close $stream]
             if {![string match "*route probe: done*" $text]} {
                 error "sp eco: the route probe did not finish, see $log"
