@@ -14,7 +14,7 @@ SDC += constraints/grade_lp/budgets.tcl constraints/grade_lp/func.sdc constraint
 SP_RTL     = $(BUILD_DIR)/sp_rtl
 SP_PATCHES = eco/spare_taps.patch
 
-.PHONY: sp-rtl sp-records
+.PHONY: sp-rtl sp-records base-guard
 sp-rtl: lp-rtl
 	$(call stage,sp_rtl,$(SP_RTL)/design.json,$(LP_RTL)/design.json $(wildcard $(LP_RTL)/root/rtl/*.v) $(SP_PATCHES) eco/design_json.py,,\
 		rm -rf $(SP_RTL)/root && mkdir -p $(SP_RTL)/root && cp -r $(LP_RTL)/root/rtl design.json $(SP_RTL)/root/ && \
@@ -53,3 +53,11 @@ sp-records:
 			> $(TREE_CHECK)/leaf_table_$$corner.csv || status=1; \
 	done; \
 	exit $$status
+
+# GUARD BEFORE A METAL-ONLY CHANGE
+# A metal-only change is made on a rebuild of release 1.4, which must match the released GDS layer
+# for layer (runs/release_1_4_layers.csv, from the release run) before the change starts.
+base-guard: $(SIGNED_STAGE)
+	$(or $(PYTHON_EXE),/opt/eda/bin/python) scripts/gds_layers.py $(SIGNED)/amxeq_slice.gds \
+		> $(SIGNED)/amxeq_slice_layers.csv
+	python3 scripts/base_guard.py runs/release_1_4_layers.csv $(SIGNED)/amxeq_slice_layers.csv

@@ -13,7 +13,7 @@ set gate_functions {nand2 nor2 inv xor2 xnor2 ao22 buf}
 set reach_limit 25.0          ;# um from every cell to a spare gate of each function
 set anchor_reach 20.0         ;# um from an anchor group to the spare gates counted for it
 set anchor_margin 2           ;# times release 1.5's need
-set min_flops {core_clk 3 cfg_clk 1 mon_clk 1}
+set min_flops {core_clk 4 cfg_clk 1 mon_clk 1}
 
 set misses 0
 proc judge {label passed figure} {
@@ -145,7 +145,7 @@ dict for {cluster members} $clusters {
         dict incr found $function
         set output [output_iterm $inst]
         if {$function in {tiehi tielo} && $output ne "NULL" && [$output getNet] ne "NULL"} {
-            dict set ties [$output getNet] 1
+            dict set ties [$output getNet] $function
         }
         if {![$inst isDoNotTouch]} {
             lappend untouched [plain_name $inst]
@@ -181,6 +181,8 @@ dict for {cluster members} $clusters {
                     lappend wiring "$pin open"
                 } elseif {![dict exists $ties $net]} {
                     lappend wiring "$pin on [plain_name $net], not driven by a tie of its cluster"
+                } elseif {[dict get $ties $net] ne [expr {$function in {inv buf} ? "tiehi" : "tielo"}]} {
+                    lappend wiring "$pin on [plain_name $net], the cluster's [dict get $ties $net]"
                 }
             } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
                 if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
@@ -363,6 +365,28 @@ if {[llength $read_mux] == 0} {
     lappend anchor_faults "no driven net u_cfg.local_rdata"
 }
 lappend status {*}$read_mux
+if {[llength [net_drivers {^u_cfg\.is_status$}]] == 0} {
+    lappend anchor_faults "no driven net u_cfg.is_status"
+}
+
+# Every base pin that release 1.5's patch netlist taps must exist by name.
+set patch_path [file join [file dirname $needs_path] patch.v]
+if {![file exists $patch_path]} {
+    lappend anchor_faults "no file $patch_path"
+} else {
+    set stream [open $patch_path]
+    set text [read $stream]
+    close $stream
+    foreach {match inst_name pin_name} [regexp -all -inline {\\(\S+)/(\w+)\s*[,)]} $text] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+            lappend anchor_faults "no pin $inst_name/$pin_name that $patch_path taps"
+        }
+    }
+}
 set groups [list "DAC output registers" $dac "CONTROL write decode" $control "STATUS read path" $status]
 
 set needs [dict create]

@@ -1,0 +1,146 @@
+Spare cells and repeatable builds, release 1.4
+==============================================
+
+Release 1.4 is release 1.3's slice with spare cells, built from synthesis by
+``make RELEASE=1.4`` in ``build/grade_sp``. The plan is in the
+specification, section "Spare cells and repeatable builds (release 1.4)".
+Power and IR drop rest on the SRAMs' typical-only views and the assumed
+macro power, so those figures are estimates. Trials ran in folders under
+``/var/cache`` that are not kept, at low thread counts beside each other, so
+their run times say little.
+
+Clock leaves of release 1.3
+---------------------------
+
+``scripts/leaf_table.tcl`` tabulated every clock leaf of release 1.3's
+recorded run (6e6b9dc) at the tree stage, routed before the ECO and signed,
+at SS. For the 246 unscheduled ``core_clk`` and ``cfg_clk`` leaves, routed
+minus tree stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Tree-stage parasitics
+     - Mean
+     - Spread (sd)
+     - Earliest
+     - Latest
+   * - placement estimate (release 1.3's tree stage)
+     - -13.5 ps
+     - 7.2 ps
+     - -27.8 ps
+     - +12.4 ps
+   * - global route of the same database
+     - -19.8 ps
+     - 4.2 ps
+     - -29.7 ps
+     - -10.8 ps
+
+The placement estimate read the LVT leaves of the main tree 24 ps late and
+the small gated trees about right, so release 1.3's tree stage balanced
+against a picture that routing did not keep: its unscheduled sinks were
+80.2 ps apart at the tree stage and 86.4 ps apart routed. On global-route
+parasitics the leaves keep their order within 19 ps, so release 1.4's tree
+stage balances on those.
+
+Trials on release 1.3's placement
+---------------------------------
+
+Trial t1 took release 1.3's power grid (its netlist, without the kept nets)
+and ran release 1.4's global placement, placement and tree stages, then the
+routing and final stages, at 8 threads.
+
+- Spares: 71 gate clusters (51 on the grid, 6 in the channels between
+  macros, 10 beside the DAC output registers, 2 each beside the CONTROL
+  decode and the STATUS read path) and 6 flip-flops, 864 cells, 2.18% of the
+  placed cells. Chains of 713 and 714 (``core_clk``), 159 (``cfg_clk``) and
+  256 (``mon_clk``) flops. The farthest cell from a spare of any function
+  was 19.6 um at the tree stage.
+- Tree stage on global routes, before the balance: unscheduled sinks 273.4
+  to 344.5 ps (71.1 ps apart), latest sink 373.9 ps. The balance moved 9
+  leaf buffers that stood 27 to 60 um from their registers (the release's
+  delay buffers sit at their driver), delayed the active coefficients' gate
+  and 5 leaves, and swapped 65 clock cells to SLVT at a threshold of 335 ps.
+  After it: 276.6 to 332.2 ps (55.5 ps apart); the latest sink, 373.9 ps at
+  ``gradients[276]``, belongs to the scheduled group ``acc_late_g1``.
+- ``scripts/check_clocks.tcl`` on the tree database with global-route
+  parasitics: skew 56.6 ps, insertion 374.0 ps (miss), offsets within 9.2 ps
+  of plan. On the routed database before any ECO: skew 53.1 ps at SS and
+  42.6 ps at FF (release 1.3: 86.4 ps), insertion 350.3 ps at
+  ``gradients[276]`` (0.3 ps over), offsets within 12.3 ps of plan.
+- Spare power, ``scripts/power_estimate.tcl`` on the tree database with
+  release 1.3's sign-off activity: leakage of all spares 5.3 uW at SS and
+  the spare flip-flops' clock pins 5.3 uW, so about 11 uW against the
+  50 uW budget. The estimate also gives the tie nets a propagated activity
+  (24.2 uW of switching on the TIELO outputs and 36 uW of internal power in
+  the gates), which sign-off's gate-level activity does not: ties read no
+  switching in release 1.3's sign-off table.
+
+Two settings changed after t1. The SLVT threshold moved to 355 ps on global
+routes (about 335 ps routed), since the 65 swaps served sinks with 25 ps of
+room and their leakage counts against the power goal. Scheduled groups that
+land more than 5 ps later than plan get the same swaps, which takes
+``acc_late_g1`` off the insertion limit. Trial t2 repeated t1's tree stage
+with the group swaps.
+
+DRT-1231 in the ECO
+-------------------
+
+Build C of release 1.3 stopped in the ECO's incremental detailed route on
+``[ERROR DRT-1231] Pin u_fir.g_sat\[2\].scaled\[3\]$_DFF_P_/SE does not have
+access point``. Trials d1 to d5 reran release 1.3's ECO on build C's routed
+database (4 threads), with probes ahead of its detailed route.
+
+- d1: the error came back at the same pin, 80% through the first
+  iteration. The flop sits at the west end of a row in the 6 um channel at
+  x = 82.6 um, beside the row's tap cell. Its scan-enable net ``net16587``
+  (33 pins) kept its wire and 106 guides, and none of its 33 cells had been
+  added, moved or resized.
+- d4: a fresh ``pin_access`` changed the preferred access point of 38 pins
+  on 36 nets (the new port-delay buffers, a hold buffer and a few cells that
+  no step had touched), but not that of the failing pin.
+- The router raises DRT-1231 while it sets up a region around a changed
+  net (``FlexDRWorker::initNet_term_helper``), for a pin that the region's
+  existing wires reach but none of whose access points lie inside the
+  region.
+- d2: with that one net's wire destroyed as well, the ECO's route ended
+  with no violation.
+- d5: release 1.4's ECO on the same database. The route probe (the
+  router's first iteration on a copy, in a session of its own) named the
+  same pin in its first round and nothing in its second; the ECO then
+  routed 83 nets again of 46,123.
+
+Repeatability
+-------------
+
+Release 1.3's recorded and release runs (both 14 threads) had byte-identical
+databases up to the tree stage. Their routing-stage logs agree line for line
+until the first iteration of detailed routing, 30% through, where one run
+counts 2,106 violations and the other 2,107; from there the wires differ in
+46,023 nets, although the cells, places and connections of the routed
+databases are identical. After the ECO, 30 of 42 GDS layers differed, base
+layers included (141,261 against 141,267 cells).
+
+On the recorded run's tree database, at fewer threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Runs
+     - Result
+   * - first global route, 2 runs with and 2 without address-space
+       randomization (``setarch -R``), 3 threads
+     - identical guides and databases
+   * - routing stage up to detailed routing, the same 4 runs
+     - identical guides, DEF, cells and connections; the databases differ
+       in 238 to 495 bytes that the DEF does not carry
+   * - detailed routing of one such database twice, 4 threads
+     - byte-identical databases
+   * - detailed routing of another run's database, 4 threads
+     - identical DEF (placement and every wire)
+
+So at 3 and 4 threads the routing stage repeats, and the step that did not
+repeat at 14 threads is the detailed router's first iteration. Release 1.4's
+recorded and release runs both use 14 threads, and their comparison follows.
