@@ -199,16 +199,16 @@ proc ::sp::speed_late_groups {} {
     if {[llength $late_groups] == 0} {
         return 0
     }
-    rename read_schedule ::sp::stock_read_schedule
-    proc read_schedule {path} {
+    rename ::read_schedule ::sp::stock_read_schedule
+    proc ::read_schedule {path} {
         return [lmap row [::sp::stock_read_schedule $path] {
             expr {[dict get $row group] in $::sp::late_groups ? [continue] : $row}
         }]
     }
     set ::sp::late_groups $late_groups
     set status [catch {::lp::speed_late_branches} result options]
-    rename read_schedule {}
-    rename ::sp::stock_read_schedule read_schedule
+    rename ::read_schedule {}
+    rename ::sp::stock_read_schedule ::read_schedule
     return -options $options $result
 }
 
@@ -255,6 +255,28 @@ if {$::sp::script eq "cts.tcl"} {
             ::sp::balance_tree
         }
         ::sp::stock_repair_clock_nets {*}$args
+    }
+}
+
+# DETAILED ROUTING
+# Release 1.3's recorded and release runs agree line for line up to the first iteration of the
+# routing stage's detailed route at 14 threads, and part from there (2,106 against 2,107
+# violations at 30%). At 4 threads two routes of one database were byte-identical, and a third
+# from another run's database had the same DEF. Every detailed route of the variant, the ECO's
+# and its probes too, therefore runs at route_threads, whatever the session's count.
+namespace eval sp {
+    variable route_threads 4
+}
+
+if {$::sp::script eq "route.tcl"} {
+    rename detailed_route ::sp::stock_detailed_route
+    proc detailed_route {args} {
+        set threads [thread_count]
+        set_thread_count $::sp::route_threads
+        puts "sp route: detailed route at $::sp::route_threads threads"
+        set status [catch {::sp::stock_detailed_route {*}$args} result options]
+        set_thread_count $threads
+        return -options $options $result
     }
 }
 
@@ -318,16 +340,17 @@ if {$::sp::script eq "eco.tcl"} {
             set log $out_dir/route_probe$::sp::probe_count.log
             incr ::sp::probe_count
             set threads [thread_count]
-            set status [catch {exec env ROUTE_PROBE_DB=$copy timeout 1800 openroad -no_init -exit \
-                -threads $threads [file join $::sp::root flow grade_sp route_probe.tcl] > $log 2>@1} message]
+            set status [catch {exec env ROUTE_PROBE_DB=$copy timeout 3600 openroad -no_init -exit \
+                -threads $threads [file join $::sp::root scripts route_probe.tcl] > $log 2>@1} message]
             if {![file exists $log]} {
                 error "sp eco: the route probe did not start: $message"
             }
             set text [read [set stream [open $log]]][close $stream]
-            if {![string match "*route probe: done*" $text]} {
-                error "sp eco: the route probe did not finish, see $log"
-            }
             set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+            if {![string match "*route probe: done*" $text] ||
+                ([llength $pins] == 0 && ![string match "*route probe: done ()*" $text])} {
+                error "sp eco: the route probe did not finish its first iteration cleanly, see $log"
+            }
             if {[llength $pins] == 0} {
                 puts "sp eco: route probe $round found no pin without an access point"
                 return
@@ -354,11 +377,15 @@ if {$::sp::script eq "eco.tcl"} {
 
     rename detailed_route ::sp::stock_detailed_route
     proc detailed_route {args} {
+        set threads [thread_count]
+        set_thread_count $::sp::route_threads
         ::sp::route_probe
         lassign [::sp::wired_nets] nets wired
-        puts "sp eco: nets routed again [expr {$::sp::unwired - ($nets - $wired)}] of $nets, the route probe's\
+        puts "sp eco: nets routed again [expr {($nets - $wired) - $::sp::unwired}] of $nets, the route probe's\
             $::sp::probe_nets included"
-        ::sp::stock_detailed_route {*}$args
+        set status [catch {::sp::stock_detailed_route {*}$args} result options]
+        set_thread_count $threads
+        return -options $options $result
     }
 
     rename repair_timing ::sp::lp_repair_timing
