@@ -1082,19 +1082,26 @@ of whose access points lie inside the region. With that one net's wire
 destroyed as well, the same ECO route ended with no violation. Release
 1.4's ECO destroys the wires of the nets on new, moved or resized cells, as
 the release ECO does, and before each detailed route runs the router's
-first iteration on a copy of the database in a session of its own; the
-wires of the nets on any pin that it reports are destroyed too. The ECO's
+first iteration on a copy of the database in a session of its own
+(``scripts/route_probe.tcl``); the wires of the nets on any pin that it
+reports are destroyed too, and the probe runs again until it reports none. The ECO's
 log gives the nets routed again against all nets. Hold is repaired with an
 18 ps margin, against the release's 12.
 
 Repeatable build
 ~~~~~~~~~~~~~~~~
 
-Release 1.3's recorded and release runs had identical databases up to the
-tree stage and different routed ones. Four runs of the routing stage's
-steps up to detailed routing on the recorded run's tree database, two with
-address-space randomization and two without, gave identical global-route
-guides and identical cells, places and connections. The run record gives
-the comparison of two detailed routes of one input. The release run
-records a digest of every GDS layer (``scripts/gds_layers.py``) in
-``runs/``, and ``scripts/base_guard.py`` compares a rebuild with it.
+Release 1.3's recorded and release runs, both at 14 threads, had identical
+databases up to the tree stage, and their routing-stage logs agree line for
+line until the first iteration of the detailed route, where one counts
+2,106 violations at 30% and the other 2,107. On the recorded run's tree
+database, the routing stage's steps up to detailed routing repeated in four
+runs at 3 threads, two of them with address-space randomization off
+(identical guides, DEF, cells and connections), and detailed routing at
+4 threads repeated byte for byte. Every detailed route of release 1.4, in
+the routing stage, the ECO and the route probe, therefore runs at 4 threads
+whatever the session's count, which costs about 15 minutes of routing a
+build. The release run records a digest of every GDS layer
+(``scripts/gds_layers.py``) in ``runs/release_1_4_layers.csv``, and
+``make RELEASE=1.4 base-guard`` compares a rebuild with it
+(``scripts/base_guard.py``) before a metal-only change.
