@@ -388,6 +388,36 @@ if {$::sp::script eq "eco.tcl"} {
         return -options $options $result
     }
 
+    # Extraction. The release ECO extracts its database between its two routes, and extraction
+    # drops the router's patches from the wires in the session (as the final stage notes), so
+    # the second route's probe read 5,445 broken nets from its copy (trial d5). The ECO's
+    # extraction runs on a copy in a session of its own, and its SPEF takes the place of the
+    # one that the ECO writes.
+    rename extract_parasitics ::sp::stock_extract_parasitics
+    proc extract_parasitics {args} {
+        global out_dir
+        set copy $out_dir/extract_copy.odb
+        write_db $copy
+        set ::sp::extracted $out_dir/extract_copy.spef
+        set log $out_dir/extract_copy.log
+        if {[catch {exec env EXTRACT_DB=$copy EXTRACT_SPEF=$::sp::extracted EXTRACT_ARGS=$args \
+                openroad -no_init -exit -threads [thread_count] \
+                [file join $::sp::root scripts extract_copy.tcl] > $log 2>@1} message] ||
+            ![file exists $::sp::extracted]} {
+            error "sp eco: extraction of the copy failed, see $log"
+        }
+        puts "sp eco: parasitics extracted from a copy of the database"
+    }
+
+    rename write_spef ::sp::stock_write_spef
+    proc write_spef {args} {
+        if {![info exists ::sp::extracted]} {
+            return [::sp::stock_write_spef {*}$args]
+        }
+        file copy -force $::sp::extracted [lindex $args end]
+        unset ::sp::extracted
+    }
+
     rename repair_timing ::sp::lp_repair_timing
     proc repair_timing {args} {
         set index [lsearch -exact $args -hold_margin]
