@@ -720,3 +720,122 @@ implementation.
        358.7 ps (limit 350), clock-pin slew 69.0 ps at TT (limit 60);
        third full build: 86.3 ps, 349.3 ps, slew passing; the recorded run,
        after the variant's ECO steps: 72.1 ps, 344.2 ps, 55.1 ps
+
+Review of the spare-cell plan (release 1.4)
+-------------------------------------------
+
+The plan for release 1.4 (specification, section "Spare cells and
+repeatable builds (release 1.4)") and its implementation at 79ceb26 were
+read by a reviewer with no part in them, against trials t1, t2 and d5. Rows
+V1 to V5 are that reviewer's findings; rows S1 to S6 are the faults that
+the review of the plan found before release 1.4 began, with the test or run
+that now covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - Release 1.5 starts on a rebuild of release 1.4, and nothing
+       compared the two: no make target called ``scripts/base_guard.py``,
+       the layer digests stayed in the build folder, and the trials that
+       saw the routing stage repeat ran at 3 and 4 threads while release
+       1.3's two runs parted at 14.
+     - serious
+     - ``make RELEASE=1.4 base-guard`` compares a rebuild's digests with
+       ``runs/release_1_4_layers.csv``, which the release run records.
+       Every detailed route of the variant runs at 4 threads whatever the
+       session's count.
+     - the guard failing on ``tests/cases/layers_changed.csv``; the
+       recorded and release runs of release 1.4 compared layer by layer
+       (open until the release run)
+   * - V2
+     - The ECO's route probe lay in ``flow/grade_sp/``, so the grade
+       wrapper ran it a second time as its own grade step, and a probe
+       that stopped for another reason read as "no pin". It probes the
+       first iteration only.
+     - moderate
+     - The probe is ``scripts/route_probe.tcl``, and the ECO stops unless
+       the probe ends its first iteration cleanly or names pins. A
+       DRT-1231 in a later iteration of the real route is not caught.
+     - trial d5, second run (build C's database, the committed ECO)
+   * - V3
+     - ``scripts/check_spares.tcl`` checked only two of the kept nets,
+       accepted a gate input on either tie of its cluster and asked for
+       three ``core_clk`` spare flops where four are placed.
+     - moderate
+     - The check also requires ``u_cfg.is_status`` and every instance pin
+       that ``eco/full_scale/patch.v`` taps, the tie by function, and four
+       ``core_clk`` flops.
+     - the check failing on trial t1 (no kept nets) and on a copy with an
+       inverter's input moved to the TIELO (``tests/cases/spare_break.tcl``
+       with ``BREAK_KIND=swap``)
+   * - V4
+     - Release 1.5's change needs 33 NOR2, and trial t1 had 65 within
+       20 um of the tapped registers against the 66 that twice the need
+       asks for.
+     - moderate
+     - Twelve extra clusters beside the DAC output registers and one each
+       beside the CONTROL decode and the STATUS read path.
+     - ``scripts/check_spares.tcl`` on the recorded run's placed database:
+       76 NOR2 and 77 NAND2 within 20 um
+   * - V5
+     - The release ECO's port-capture step rounds its delay up past the
+       room it measured (one leaf with 8.5 ps of room got 18 ps), and the
+       variant's slew sizing counts as a delayed leaf in its log.
+     - moderate
+     - Not changed: the step is the release ECO's own, which releases 1.1
+       to 1.3 share. Setup at SS is judged by sign-off against the +10 ps
+       goal.
+     - sign-off's setup slack at SS in the recorded run
+   * - S1
+     - Spares sized for a smaller change than release 1.5's.
+     - as reviewed
+     - The flag comes from the DAC output registers, its taps are kept by
+       name (``eco/spare_taps.patch``, proved equal at the ports), and the
+       spares beside the tapped logic hold twice the change's 69 gates by
+       function.
+     - ``scripts/check_spares.tcl`` in CI and in ``make signoff``;
+       ``formal/spare_taps.sby`` in CI
+   * - S2
+     - A plain ECO route moves wires that the change does not touch.
+     - as reviewed
+     - The metal-only flow holds every unchanged net as special wiring and
+       routes the changed nets on M1 to M4.
+     - the metal-only trial on trial t1's routed database (run record,
+       section "Metal-only trial")
+   * - S3
+     - The change would be made on a base that differs from the released
+       one.
+     - as reviewed
+     - As V1.
+     - as V1
+   * - S4
+     - Clocked spare flip-flops over the whole grid break the power
+       headroom and the tree.
+     - as reviewed
+     - Six spare flip-flops beside the likely units, on their clock's
+       ungated net; gate clusters only on the grid.
+     - trial t1's power estimate: 5.3 uW of spare leakage and 5.3 uW at
+       the spare flip-flops' clock pins at SS; sign-off's power goal on
+       the recorded run
+   * - S5
+     - The tree cannot meet its limits at the tree stage alone.
+     - as reviewed
+     - The tree stage balances on global-route parasitics, and the ECO
+       keeps only the port-capture leaf tuning.
+     - ``scripts/check_clocks.tcl`` on the tree stage's database with
+       global-route parasitics and the leaf table in ``make signoff``
+       (recorded run)
+   * - S6
+     - A spare flip-flop outside the chains.
+     - as reviewed
+     - Spare flip-flops are SDFHx1 with D tied, stitched into their
+       clock's chain.
+     - ``scripts/check_spares.tcl``, ``scripts/check_floorplan.tcl`` and
+       ``scripts/scan_shift.sh`` on the recorded run's signed netlist

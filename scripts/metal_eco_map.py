@@ -1,23 +1,14 @@
 #!/usr/bin/env python3
-"""Patch netlist side of the metal-only change: the spares it needs and its plan on a database.
-
-    python3 scripts/metal_eco_map.py needs PATCH > NEEDS.csv
-
-scripts/metal_eco_map.tcl surveys the database and calls the refs and plan commands.
-"""
 import argparse
 import collections
 import csv
-import math
 import os
 import re
 import sys
 
-DESIGN = "amxeq_slice"
 OUTPUT_PINS = {"Y", "QN", "Q"}
 FLOP_KEPT_PINS = {"CLK", "SE", "SI"}
 FUNCTION_ORDER = ["nand2", "nor2", "inv", "xor2", "xnor2", "ao22", "aoi22", "buf", "sdfh"]
-FROZEN_LAYERS = {"M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"}
 
 
 def function_of(cell):
