@@ -1055,8 +1055,9 @@ stage therefore:
 - routes the design globally with the routing stage's layers and
   adjustments and reads its parasitics,
 - gives each gated branch and each leaf whose earliest unscheduled sink is
-  more than 55 ps before the latest SLVT BUFx4 delay buffers of about
-  18 ps each, up to the latest sink,
+  more than 60 ps before the latest SLVT BUFx4 delay buffers of about
+  18 ps each (rounded to whole buffers, gates first, each step measured
+  again on an incremental global route), up to the latest sink,
 - swaps non-SLVT clock cells ahead of sinks later than 355 ps on global
   routes (about 335 ps routed) to their SLVT twins, for unscheduled sinks
   and for a scheduled group that lands more than 5 ps later than its plan,

@@ -38,7 +38,7 @@ if {$::sp::script eq "global_place.tcl"} {
 # had 25 ps of room, so the threshold sits at 355 ps, 15 ps inside the routed limit.
 namespace eval sp {
     variable far_leaf 25.0
-    variable skew_target 55.0
+    variable skew_target 60.0
     variable delay_step 18.0
     variable insertion_limit 350.0
     variable route_bias 20.0
@@ -117,49 +117,102 @@ proc ::sp::relocate_far_leaves {} {
     return $moved
 }
 
-# Leaf nets below the tree's buffers with their unscheduled sinks' arrivals.
-proc ::sp::early_leaves {arrivals latest} {
+# Delay buffers that bring a branch's earliest unscheduled sink within skew_target of the latest,
+# rounded to the nearest whole buffer, as long as its latest sink stays below the latest.
+proc ::sp::delay_count {low high latest} {
     variable skew_target
     variable delay_step
-    set leaves {}
-    dict for {pin arrival} $arrivals {
-        lassign [split $pin /] inst_name pin_name
-        set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
-        dict lappend leaves [[$iterm getNet] getName] [list $iterm $arrival]
+    set count [expr {int(round((($latest - $skew_target) - $low) / $delay_step))}]
+    while {$count > 0 && $high + $count * $delay_step > $latest} {
+        incr count -1
     }
+    return [expr {max(0, $count)}]
+}
+
+proc ::sp::delay_ahead {loads count prefix x y} {
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_ahead $loads ${prefix}_$index BUFx4_ASAP7_75t_SL]
+        if {$x ne ""} {
+            $buffer setLocation $x $y
+        }
+        set loads [list [$buffer findITerm A]]
+    }
+}
+
+# Each clock gate's branch gets its delay ahead of the gate's clock pin, so that the gate's own
+# enable check gains the same time.
+proc ::sp::delay_gated_branches {arrivals latest} {
     set delayed 0
-    dict for {net_name sinks} $leaves {
-        set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
-        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_clock_gate $inst] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
             continue
         }
-        set values [lmap sink $sinks {lindex $sink 1}]
+        set values {}
+        foreach sink [tree_sinks [[$inst findITerm GCLK] getNet]] {
+            set pin [iterm_name $sink]
+            if {[dict exists $arrivals $pin]} {
+                lappend values [dict get $arrivals $pin]
+            }
+        }
+        if {[llength $values] == 0} {
+            continue
+        }
         set low [tcl::mathfunc::min {*}$values]
         set high [tcl::mathfunc::max {*}$values]
-        set need [expr {($latest - $skew_target) - $low}]
-        if {$need <= 0} {
-            continue
-        }
-        set count [expr {int(round($need / $delay_step))}]
-        while {$count > 0 && $high + $count * $delay_step > $latest} {
-            incr count -1
-        }
+        set count [delay_count $low $high $latest]
         if {$count == 0} {
             continue
         }
-        # every load of the leaf net moves behind the delay, scheduled ones too, so that the
-        # leaf keeps one arrival
-        set loads [lsearch -all -inline -not [lmap iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
-            expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-        for {set index 0} {$index < $count} {incr index} {
-            set buffer [insert_ahead $loads sp_leaf_delay${delayed}_$index BUFx4_ASAP7_75t_SL]
-            set loads [list [$buffer findITerm A]]
-        }
-        puts [format "sp tree: leaf %s, %d unscheduled sinks at %.1f to %.1f ps, need %.1f ps, %d delay buffers" \
-            $net_name [llength $sinks] $low $high $need $count]
+        lassign [$inst getLocation] x y
+        delay_ahead [list [$inst findITerm CLK]] $count sp_gate_delay$delayed $x $y
+        puts [format "sp tree: gate %s, %d unscheduled sinks at %.1f to %.1f ps, %d delay buffers" \
+            [$inst getName] [llength $values] $low $high $count]
         incr delayed
     }
     return $delayed
+}
+
+# Each leaf net below the tree's buffers, with all its loads behind the delay, scheduled ones too,
+# so that the leaf keeps one arrival.
+proc ::sp::delay_early_leaves {arrivals latest} {
+    set block [ord::get_db_block]
+    set leaves {}
+    dict for {pin arrival} $arrivals {
+        lassign [split $pin /] inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        dict lappend leaves [[$iterm getNet] getName] $arrival
+    }
+    set delayed 0
+    dict for {net_name values} $leaves {
+        set net [$block findNet $net_name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set count [delay_count $low $high $latest]
+        if {$count == 0} {
+            continue
+        }
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+        delay_ahead $loads $count sp_leaf_delay$delayed "" ""
+        puts [format "sp tree: leaf %s, %d unscheduled sinks at %.1f to %.1f ps, %d delay buffers" \
+            $net_name [llength $values] $low $high $count]
+        incr delayed
+    }
+    return $delayed
+}
+
+# New buffers' nets carry no parasitics until they are routed, and the nets that they split lose
+# theirs, so the arrivals read early (release 1.4's first recorded attempt delayed 56 leaves
+# behind freshly delayed gates). Each step measures again on an incremental global route.
+proc ::sp::measure_again {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    return [::lp::unscheduled_arrivals]
 }
 
 # Late scheduled groups. A group of the skew schedule that lands later than its plan may lose
@@ -213,8 +266,6 @@ proc ::sp::speed_late_groups {} {
 }
 
 proc ::sp::balance_tree {} {
-    variable skew_target
-    variable delay_step
     variable insertion_limit
     variable route_bias
     variable insertion_margin
@@ -226,10 +277,9 @@ proc ::sp::balance_tree {} {
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 
     global_route -start_incremental
-    set ::lp::skew_target $skew_target
-    set ::lp::delay_step $delay_step
-    set gates [::lp::balance_gated_branches]
-    set leaves [early_leaves [::lp::unscheduled_arrivals] $latest]
+    set gates [delay_gated_branches $arrivals $latest]
+    set leaves [delay_early_leaves [measure_again] $latest]
+    measure_again
     set ::lp::insertion_limit [expr {$insertion_limit + $route_bias}]
     set ::lp::insertion_margin $insertion_margin
     set late [::lp::speed_late_branches]
