@@ -144,3 +144,77 @@ On the recorded run's tree database, at fewer threads:
 So at 3 and 4 threads the routing stage repeats, and the step that did not
 repeat at 14 threads is the detailed router's first iteration. Release 1.4's
 recorded and release runs both use 14 threads, and their comparison follows.
+
+Metal-only trial
+----------------
+
+Release 1.5's change (``eco/full_scale/``: STATUS bit 5 a sticky
+full-scale flag, cleared by writing 1 to CONTROL bit 4, the set winning
+over a clear in the same cycle) was made with ``flow/metal_eco.py`` on two
+bases, at 4 threads: a copy of release 1.3's signed database with 28 spare
+clusters and three spare flip-flops placed into its fill, and trial t1's
+routed database. Neither has the nets that release 1.4 keeps by name, so
+both tapped stand-ins (``tests/cases/metal_standins.csv``: ``u_cmd.busy``
+for ``pending``, ``req_addr[1]`` for the STATUS decode, the D pin of
+``s_axi_rdata[5]`` for the cut read-mux bit). On t1, ``req_wdata[3]`` also
+stood in for ``req_wdata[4]``, whose output and its one buffered copy run on
+M5.
+
+The patch netlist holds 69 gates (28 NAND2, 33 NOR2, 4 INV, 4 AO22) and the
+flag's flip-flop, not the 40 that the plan expected: each byte takes a
+7-bit all-ones and a 7-bit all-zeros detect of two-input gates. It is
+proved equal to the flag's model by k-induction (``eco/full_scale/equiv.sby``),
+and the proof fails on ``tests/cases/metal_full_scale_bad.v``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 copy
+     - Trial t1
+   * - gates mapped (NAND2, NOR2, INV, AO22) and flip-flop
+     - 28, 33, 5, 4 and 1
+     - 28, 33, 6, 4 and 1
+   * - clusters used
+     - 20 of 28
+     - 21 of 71
+   * - largest distance from its loads
+     - 57.9 um
+     - 30.8 um
+   * - changed nets
+     - 135
+     - 137
+   * - sign-off ``--only frozen,routing`` with ``eco/full_scale/trial.toml``
+     - pass, ``nets_rerouted`` 135
+     - pass, ``nets_rerouted`` 137
+   * - GDS layers that differ from the base's own stream
+     - M1, V1, M2, V2, M3, V3, M4
+     - M1, V1, M2, V2, M3, V3, M4
+   * - setup at SS, flag D and ``s_axi_rdata[5]`` D (base)
+     - +223.2 ps, +46.5 ps (+148.2)
+     - +312.4 ps, +15.9 ps (+117.8)
+   * - hold at FF, flag D and ``s_axi_rdata[5]`` D
+     - not run
+     - +74.4 ps, +85.8 ps
+   * - flow time
+     - 25 min
+     - 16 min
+
+Two faults of the scratch route showed and are handled in the flow. The
+router does not judge corner spacing against the nets held as special
+wiring (15 corner-spacing markers on M2 and M3 at the first sign-off of the
+release 1.3 copy), so the flow runs the checker around the changed nets and
+routes the nets of each marker again with a keep-out; both trials were
+clean after two or three rounds. A reroute on t1 stopped in global routing
+on GRT-0183 (heap underflow), and reroutes now read the first pass's guides.
+
+A tap whose wires run on M5 or above cannot be taken without changing a
+frozen layer, since the flow rebuilds every changed net on M1 to M4. The
+mapping moves such a tap to a buffered or inverted copy where one exists
+(9 of the 32 DAC taps on t1) and stops otherwise
+(``tests/cases/metal_mapping_high_tap.csv``). Release 1.5 therefore needs
+the nets it taps routed below M5 in release 1.4, or it must accept new
+buffers of its own on them. This is open; the OpenROAD build here has no
+per-net layer range. Neither trial was judged by sign-off for timing,
+equivalence, DRC or LVS, and the patched netlist was not simulated.

@@ -333,3 +333,66 @@ macros' typical-only views and is an estimate.
      - 0
      - 
      - :doc:`power_1_3`
+   * - release 1.4, trial t1: release 1.3's power grid with release 1.4's settings through global placement, placement, tree, routing and final stages (8 threads, beside other trials): 71 spare clusters and 6 spare flip-flops (864 cells, 2.18%); tree-stage balance on global routes 71.1 to 55.5 ps; routed before any ECO: skew 53.1 ps at SS, insertion 350.3 ps (0.3 ps over, ``acc_late_g1``)
+     - final (no ECO)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release_1_4`
+   * - release 1.4, trial t2: t1's placement through the tree stage with SLVT swaps on late scheduled groups; stopped in the tree stage on ``invalid command name "read_schedule"`` (the swap step redefined the schedule reader inside its own namespace), fixed in f062fb2
+     - tree stage (failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_4`
+   * - release 1.3, trials d1 to d5 on build C's routed database (4 to 6 threads): DRT-1231 reproduced at ``u_fir.g_sat[2].scaled[3]/SE`` (d1); none of its net's 33 cells changed (d3); a fresh pin access left its access point as it was (d4); with that one net's wire destroyed the ECO route ended with no violation (d2); release 1.4's route probe found the pin in its first round and none in its second, 83 nets routed again of 46,123 (d5); the second route's probe then read 5,445 broken nets from a copy extracted in the session, and the ECO's extraction moved to a session of its own (0580608)
+     - ECO
+     - 
+     - 
+     - 
+     - 
+     - 0 after the first ECO route (d2)
+     - 
+     - :doc:`release_1_4`
+   * - repeatability probes on release 1.3's recorded tree database: first global route 4 times (2 with ``setarch -R``), routing stage up to detailed routing 4 times at 3 threads, detailed routing of those databases 3 times at 4 threads: identical guides, DEF and (two of three) databases byte for byte; release 1.3's own two runs at 14 threads parted 30% into the detailed router's first iteration (2,106 against 2,107 violations)
+     - routing
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release_1_4`
+   * - release 1.4 recorded run, first attempt (79ceb26, 14 threads): stopped by hand in global placement once trial t2 showed the schedule-reader fault in the tree stage's new step
+     - global placement (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_4`
+   * - release 1.4 recorded run, second attempt (f062fb2, moved to 0580608 before its routing stage): stopped by hand in the tree stage, whose balance read the nets split by new delay buffers without parasitics and delayed 8 gates and 56 leaves with SLVT BUFx4, about 0.6 mW of clock power against 0.17 mW of headroom; fixed in 2874ea9
+     - tree stage (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_4`
+   * - release 1.4, CI on a clean clone of 0411b9a (``env -i``, empty HOME, low priority beside a build): 7 passed, 0 failed in 33 min 25 s; release 1.4's bench 17 of 17, mutants and coverage pass, spare check pass on its placed database, ``--early`` partial pass
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_4`

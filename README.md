@@ -12,6 +12,8 @@ The routed layouts are in `runs/layout.png` (release 1.1), `runs/grade_150_layou
 - Release 1.2, the same slice at 1.171875 GHz for a 150 GS/s lane, is signed off (`SIGNOFF PASS amxeq_slice_150` with the release bars).
 - Release 1.3, release 1.1's slice with at most 19.0 mW of standard-cell power, is signed off (`SIGNOFF PASS amxeq_slice_lp` with the release bars, clean clone of da65cfd) at 18.83 mW at SS. Hold at FF ends at +8.8 ps, short of the +10 ps aim. The plan is in `doc/spec.rst`, section "Power recovery (release 1.3)", and the builds and runs in `runs/power_1_3.rst`.
 
+- Release 1.4, release 1.3's slice with spare cells for metal-only changes, is not signed off yet. Its variant (`make RELEASE=1.4`, `build/grade_sp`) builds, and its first recorded run from an empty build folder was still running when this landed. The plan is in `doc/spec.rst`, section "Spare cells and repeatable builds (release 1.4)", and the trials in `runs/release_1_4.rst`.
+
 How each release was built, signed off and rebuilt is in `runs/releases.rst`.
 
 ## Targets and results
@@ -55,17 +57,19 @@ The skew schedule, with each offset's path, reason, planned and as-routed values
 .ci/run
 ```
 
-is the test command and what CI runs (`make ci`): the generated vectors, the four-state reset simulation, the SBY proofs (mutant 21, the chain input ECO, release 1.3's clock-gate patch), sign-off's lock, design, bench, mutants and coverage checks on release 1.1's RTL, the 150 GS/s grade and release 1.3 side by side (each at its own clock through global placement, with the flow checks, release 1.1's pins and `--early`), and the release flow through global placement with its own checks and `--early`. It passed 7 of 7 in 24 min 36 s on a clean clone of 8249975 under `env -i` with an empty HOME.
+is the test command and what CI runs (`make ci`): the generated vectors, the four-state reset simulation, the SBY proofs (mutant 21, the chain input ECO, release 1.3's clock-gate patch, release 1.4's kept nets), sign-off's lock, design, bench, mutants and coverage checks on release 1.1's RTL, the 150 GS/s grade and release 1.4 side by side (each at its own clock through global placement, with the flow checks, release 1.1's pins and `--early`, and for release 1.4 the spare check), and the release flow through global placement with its own checks and `--early`. Release 1.4 takes release 1.3's place in CI; `make ci-lp` still runs release 1.3's checks. It passed 7 of 7 in 33 min 25 s on a clean clone of 0411b9a under `env -i` with an empty HOME, at low priority beside a build.
 
 ```
 make signoff                                  # release 1.1
 make signoff GRADE=150                        # release 1.2
 make signoff RELEASE=1.3                      # release 1.3
+make signoff RELEASE=1.4                      # release 1.4, with spare cells
+make RELEASE=1.4 base-guard                   # a rebuild of release 1.4 against its recorded GDS layers
 make signoff ... SIGNOFF_FLAGS=--release      # with the release bars against runs/signoff.csv
 make stage-keys [GRADE=150]                   # each stage's key against the build folder's
 ```
 
-`make signoff` builds from a clean checkout to GDS and runs sign-off, a second power and IR run at FF, the own scripts (`scripts/check_clocks.tcl`, `check_cells.tcl`, `scan_shift.sh`, `check_floorplan.tcl`, `compare_pins.py`, `fourstate.sh`), the skew report, the hand-off views with `scripts/check_views.tcl` and `scripts/lane_compose.tcl`, and the pictures. Build output goes under `build/` (`build/grade_150`, `build/grade_lp`).
+`make signoff` builds from a clean checkout to GDS and runs sign-off, a second power and IR run at FF, the own scripts (`scripts/check_clocks.tcl`, `check_cells.tcl`, `scan_shift.sh`, `check_floorplan.tcl`, `compare_pins.py`, `fourstate.sh`), the skew report, the hand-off views with `scripts/check_views.tcl` and `scripts/lane_compose.tcl`, and the pictures. For release 1.4 it also runs the spare check, writes the spare table for the hand-off, digests every GDS layer, checks the clocks on the tree stage's database with global-route parasitics and tabulates every clock leaf at the tree stage, routed and signed (`sp-records` in `flow/grade_sp.mk`). Build output goes under `build/` (`build/grade_150`, `build/grade_lp`, `build/grade_sp`).
 
 ## Tools
 
@@ -91,11 +95,15 @@ Closed:
 
 Open:
 
+- release 1.4 (issue in progress): the recorded and release runs, the repeatability comparison of the two at the GDS layers, the tree-stage clock check with its leaf table, and the metal-only trial on a database with the kept nets are still to come; the plan, its review (rows V1 to V5) and the trials are in `doc/spec.rst`, `doc/design_review.rst` and `runs/release_1_4.rst`
+- release 1.5's change needs 69 gates, not about 40, and every net it taps must be routed below M5 in release 1.4 for the frozen layers to hold; nine of the 32 DAC taps and `req_wdata[4]` ran on M5 in trial t1, and nothing in release 1.4's flow holds them down yet
+- on global-route parasitics the tree stage reads the latest sink about 20 ps later than routed, so `scripts/check_clocks.tcl` on the tree stage's database can miss the 350 ps insertion limit while the routed database passes (trial t1: 374.0 ps against 350.3 ps routed)
+
 - release 1.3's clock tree is closed by its ECO on the routed database (a delay ahead of the active coefficients' gate, SLVT twins on the latest unscheduled branches, far leaf buffers moved to their registers); the tree stage alone leaves that gated branch early and the unscheduled sinks 86 ps apart at SS (build C), since the placement settings move the tree's mean about 20 ps later
 - release 1.3's ECO routes every signal wire again from the guides, since the incremental route stopped on DRT-1231; its hold repair left +12.1 ps at FF in the flow, and sign-off read +8.0 ps (recorded run) and +8.8 ps (release run) after the second full route, against the +10 ps aim; a trial with an 18 ps hold margin in the ECO read +13.9 ps (trial e4, not yet in the variant's settings)
 - release 1.3's lanes 2 and 3 of the accumulator schedule end 10 to 12 ps short of their +30 ps at SS (limit 15 ps), as routed before the ECO; its IR drop at SS (2.01%) is 0.10 points above release 1.1's, not looked into
 - the testbench clocks run at whole picoseconds (914 ps and 854 ps)
-- the routing stage does not repeat exactly at a fixed thread count (the detailed router)
+- the routing stage does not repeat exactly at 14 threads: release 1.3's two runs parted in the detailed router's first iteration; at 3 and 4 threads the routing stage repeated in every trial, and release 1.4 routes at 4 threads, which its own two runs have yet to confirm
 - the 30 ps skew between neighbouring slices is a proposal that waits for the lane owner
 - hold at FF keeps +10.0 ps in release 1.1 (+11.4 ps at the grade), and flat timing in the lane reads 4 to 6 ps worse
 - sign-off's equivalence check rests the FIR products on random cycles, not a proof
