@@ -521,6 +521,31 @@ The SRAMs have a typical timing view only, which the SDC derates for SS and
 FF, so timing figures that rest on an SRAM path are estimates. That includes
 the Liberty arcs and the skew schedule rows of the SRAM clock pins.
 
+Spare cells and metal-only changes (release 1.4)
+------------------------------------------------
+
+Release 1.4 holds spare cells for late fixes made in the metal layers only.
+Gate clusters of 2 NAND2, 2 NOR2, 2 INV, 1 XOR2, 1 XNOR2, 1 AO22 and 1 BUF,
+with their inputs on a TIEHI and a TIELO of their own, lie on a grid of
+25 um over every standard-cell row, with more beside the DAC output
+registers, the CONTROL decode and the STATUS read path. Six SDFHx1 spare
+flip-flops sit in the scan chains of their clocks (four ``core_clk``, one
+``cfg_clk``, one ``mon_clk``). ``make RELEASE=1.4 signoff`` writes the spare
+table (``amxeq_slice_spares.csv``: instance, cell, x and y in um, clock,
+cluster) beside the hand-off views.
+
+A metal-only change is made on a rebuild of release 1.4's database, which
+``make RELEASE=1.4 base-guard`` compares layer by layer with the digests of
+the released GDS before anything changes. ``flow/metal_eco.py`` takes a
+patch netlist over the spare functions (``eco/full_scale/patch.v`` for
+release 1.5), maps each gate onto a free spare near its loads, connects it
+on M1 to M4 with every other net held as it is, and writes a new final
+folder. Its sign-off configuration lists the base layers, pins, pin order,
+outline, clock tree and the layers M5 to M9 with V4 to V9 under
+``[frozen]``. A net that the change taps must run below M5 in the base, or
+the change taps a buffered copy of it; release 1.5's needs are in
+``eco/full_scale/README.md``.
+
 Scan
 ----
 
