@@ -1,13 +1,6 @@
 # CLOCK LEAF TABLE
-# One row for each leaf net of the three clock trees (a net that drives register or macro clock pins):
-# its driver, its sinks, the skew-schedule group that they belong to, and their clock arrival at one
-# corner (earliest, mean and latest, in ps), as one_corner.tcl times them. scripts/leaf_shift.py joins
-# the tables of one build's stages (the tree stage, the routed database before the ECO, the signed
-# one) so that each leaf's shift between them shows.
-#   FINAL_DIR        folder with amxeq_slice.odb (and amxeq_slice_ss.spef, _ff.spef when routed)
-#   LEAF_CORNER      ss or ff
-#   TREE_PARASITICS  spef (default), global_route or placement (scripts/tree_parasitics.tcl)
-#   LEAF_OUT         the CSV to write
+# One row a leaf net: its driver, sinks, skew-schedule group and the sinks' clock arrival at one
+# corner. scripts/leaf_shift.py joins the tables of one build's stages.
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set final_dir $::env(FINAL_DIR)
 set view_corner $::env(LEAF_CORNER)
@@ -60,7 +53,7 @@ foreach clock {core_clk cfg_clk mon_clk} {
     }
 }
 close $out
-puts "leaf table: $rows leaf nets, $untimed sinks without an arrival, $view_corner, $parasitics, $out_path"
+puts "leaf table: $rows leaf nets, $untimed sinks without an arrival, $view_corner, $tree_parasitics, $out_path"
 if {$rows == 0 || $untimed > 0} {
     exit 1
 }
