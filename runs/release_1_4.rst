@@ -69,6 +69,11 @@ routing and final stages, at 8 threads.
   of plan. On the routed database before any ECO: skew 53.1 ps at SS and
   42.6 ps at FF (release 1.3: 86.4 ps), insertion 350.3 ps at
   ``gradients[276]`` (0.3 ps over), offsets within 12.3 ps of plan.
+- Leaf table of t1 at SS (``scripts/leaf_table.tcl``, tree database on
+  global-route parasitics against the routed database before any ECO), 244
+  unscheduled ``core_clk`` and ``cfg_clk`` leaves: routed minus tree stage
+  -20.8 ps on the mean (sd 7.7 ps), from -38.1 to -5.8 ps, wider than the
+  19 ps that release 1.3's tree database read.
 - Spare power, ``scripts/power_estimate.tcl`` on the tree database with
   release 1.3's sign-off activity: leakage of all spares 5.3 uW at SS and
   the spare flip-flops' clock pins 5.3 uW, so about 11 uW against the
