@@ -160,13 +160,23 @@ proc ::sp::delay_gated_branches {arrivals latest} {
         set low [tcl::mathfunc::min {*}$values]
         set high [tcl::mathfunc::max {*}$values]
         set count [delay_count $low $high $latest]
+        # The gate's own enable check gains what its clock pin is delayed, so a gate whose check
+        # keeps less than the 10 ps setup goal gets the delay that it needs, within the latest sink.
+        set enable_slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+        if {$enable_slack ne "" && $enable_slack < 10.0} {
+            set enable_count [expr {int(ceil((10.0 - $enable_slack) / $::sp::delay_step))}]
+            while {$enable_count > 0 && $high + $enable_count * $::sp::delay_step > $latest} {
+                incr enable_count -1
+            }
+            set count [expr {max($count, $enable_count)}]
+        }
         if {$count == 0} {
             continue
         }
         lassign [$inst getLocation] x y
         delay_ahead [list [$inst findITerm CLK]] $count sp_gate_delay$delayed $x $y
-        puts [format "sp tree: gate %s, %d unscheduled sinks at %.1f to %.1f ps, %d delay buffers" \
-            [$inst getName] [llength $values] $low $high $count]
+        puts [format "sp tree: gate %s, %d unscheduled sinks at %.1f to %.1f ps, enable slack %s ps, %d delay buffers" \
+            [$inst getName] [llength $values] $low $high $enable_slack $count]
         incr delayed
     }
     return $delayed
@@ -215,53 +225,127 @@ proc ::sp::measure_again {} {
     return [::lp::unscheduled_arrivals]
 }
 
-# Late scheduled groups. A group of the skew schedule that lands later than its plan may lose
-# that much on its own branch: release 1.3's SLVT swaps run for its late sinks as if they were
-# unscheduled, with the other groups still kept out (trial t1: acc_late_g1 at +39.2 ps against
-# +30, and its sinks the latest of the design at 374 ps on global routes).
+# Late scheduled groups. A group of the skew schedule that lands more than 5 ps later than its plan
+# gets its own branch's clock cells swapped to their SLVT twins one at a time, from its sinks
+# upwards, until it is back within 5 ps; a swap that takes it more than 10 ps early is undone.
+# Swapping the whole branch at once took acc_late_g0 and g1 from +36 and +38 ps to +3 and +4 ps
+# against +30 in release 1.4's third recorded attempt.
+# The group's own cells move only its own sinks, so the reference is measured once.
+proc ::sp::group_offset {pins reference} {
+    return [expr {[mean [lmap pin $pins {clock_arrival $pin ss}]] - $reference}]
+}
+
 proc ::sp::speed_late_groups {} {
     set plan {}
     set members {}
+    set scheduled {}
     foreach row [read_schedule flow/skew_schedule.csv] {
-        dict set plan [dict get $row group] [dict get $row ss_ps]
-        dict set members [dict get $row group] [lmap iterm [query_sinks [dict get $row sinks]] {iterm_name $iterm}]
+        set group [dict get $row group]
+        dict set plan $group [dict get $row ss_ps]
+        dict set members $group [lmap iterm [query_sinks [dict get $row sinks]] {iterm_name $iterm}]
+        foreach pin [dict get $members $group] {
+            dict set scheduled $pin $group
+        }
     }
-    set reference {}
+    set reference_pins {}
     foreach iterm [tree_sinks [clock_port_net core_clk]] {
-        set pin [iterm_name $iterm]
-        set scheduled 0
-        dict for {group pins} $members {
-            if {$pin in $pins} {
-                set scheduled 1
+        if {![dict exists $scheduled [iterm_name $iterm]]} {
+            lappend reference_pins [iterm_name $iterm]
+        }
+    }
+    set reference [mean [lmap pin $reference_pins {clock_arrival $pin ss}]]
+    set block [ord::get_db_block]
+    set swapped 0
+    dict for {group pins} $members {
+        set target [dict get $plan $group]
+        set offset [group_offset $pins $reference]
+        if {$offset <= $target + 5} {
+            continue
+        }
+        # clock cells whose every sink belongs to the group
+        set cells {}
+        foreach pin $pins {
+            lassign [split $pin /] inst_name pin_name
+            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+            while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+                set inst [$driver getInst]
+                set own 1
+                foreach sink [tree_sinks $net] {
+                    set name [iterm_name $sink]
+                    if {![dict exists $scheduled $name] || [dict get $scheduled $name] ne $group} {
+                        set own 0
+                        break
+                    }
+                }
+                if {!$own || [dict exists $cells [$inst getName]]} {
+                    break
+                }
+                dict set cells [$inst getName] $inst
+                set input [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+                set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+            }
+        }
+        puts [format "sp tree: group %s at %+.1f ps against %+.1f planned, %d cells of its own" \
+            $group $offset $target [dict size $cells]]
+        dict for {name inst} $cells {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+            set now [group_offset $pins $reference]
+            if {$now < $target - 10} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                puts [format "sp tree: group %s, %s kept %s (SLVT would give %+.1f ps)" $group $name $master $now]
+                break
+            }
+            puts [format "sp tree: group %s, %s -> %sSL, %+.1f ps" $group $name $stem $now]
+            incr swapped
+            if {$now <= $target + 5} {
                 break
             }
         }
-        if {!$scheduled} {
-            lappend reference [clock_arrival $pin ss]
+    }
+    return $swapped
+}
+
+# CLOCK CELLS OUT OF TIMING REPAIR
+# The tree stage's setup repair swapped the active coefficients' clock gate to SLVT for its enable
+# check, which took its branch about 25 ps earlier than the balance had left it and the unscheduled
+# sinks from 53.9 to 77 ps apart (release 1.4's third recorded attempt). Every clock gate and
+# clock buffer is dont_touch while any repair of the variant runs, so that the tree keeps the
+# balance that it was built with; the enable paths are repaired in their logic.
+proc ::sp::clock_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend cells $inst
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                lappend cells $inst
+                break
+            }
         }
     }
-    set reference [mean $reference]
-    set late_groups {}
-    dict for {group pins} $members {
-        set offset [expr {[mean [lmap pin $pins {clock_arrival $pin ss}]] - $reference}]
-        if {$offset > [dict get $plan $group] + 5} {
-            puts [format "sp tree: group %s at %+.1f ps against %+.1f planned" $group $offset [dict get $plan $group]]
-            lappend late_groups $group
-        }
+    return $cells
+}
+
+rename repair_timing ::sp::unheld_repair_timing
+proc repair_timing {args} {
+    set held [::sp::clock_cells]
+    foreach inst $held {
+        $inst setDoNotTouch 1
     }
-    if {[llength $late_groups] == 0} {
-        return 0
+    puts "sp settings: repair_timing with [llength $held] clock cells held"
+    set status [catch {::sp::unheld_repair_timing {*}$args} result options]
+    foreach inst $held {
+        $inst setDoNotTouch 0
     }
-    rename ::read_schedule ::sp::stock_read_schedule
-    proc ::read_schedule {path} {
-        return [lmap row [::sp::stock_read_schedule $path] {
-            expr {[dict get $row group] in $::sp::late_groups ? [continue] : $row}
-        }]
-    }
-    set ::sp::late_groups $late_groups
-    set status [catch {::lp::speed_late_branches} result options]
-    rename ::read_schedule {}
-    rename ::sp::stock_read_schedule ::read_schedule
     return -options $options $result
 }
 
