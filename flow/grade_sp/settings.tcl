@@ -227,7 +227,7 @@ proc ::sp::measure_again {} {
 
 # Late scheduled groups. A group of the skew schedule that lands more than 5 ps later than its plan
 # gets its own branch's clock cells swapped to their SLVT twins one at a time, from its sinks
-# upwards, until it is back within 5 ps; a swap that takes it more than 10 ps early is undone.
+# upwards, until it is back within 5 ps; a swap that takes it no nearer its plan is undone.
 # Swapping the whole branch at once took acc_late_g0 and g1 from +36 and +38 ps to +3 and +4 ps
 # against +30 in release 1.4's third recorded attempt.
 # The group's own cells move only its own sinks, so the reference is measured once.
@@ -294,14 +294,15 @@ proc ::sp::speed_late_groups {} {
             }
             $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
             set now [group_offset $pins $reference]
-            if {$now < $target - 10} {
+            if {abs($now - $target) >= abs($offset - $target)} {
                 $inst swapMaster [[ord::get_db] findMaster $master]
                 puts [format "sp tree: group %s, %s kept %s (SLVT would give %+.1f ps)" $group $name $master $now]
-                break
+                continue
             }
             puts [format "sp tree: group %s, %s -> %sSL, %+.1f ps" $group $name $stem $now]
+            set offset $now
             incr swapped
-            if {$now <= $target + 5} {
+            if {$offset <= $target + 5} {
                 break
             }
         }
