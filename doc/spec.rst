@@ -1057,12 +1057,20 @@ stage therefore:
 - gives each gated branch and each leaf whose earliest unscheduled sink is
   more than 60 ps before the latest SLVT BUFx4 delay buffers of about
   18 ps each (rounded to whole buffers, gates first, each step measured
-  again on an incremental global route), up to the latest sink,
-- swaps non-SLVT clock cells ahead of sinks later than 355 ps on global
-  routes (about 335 ps routed) to their SLVT twins, for unscheduled sinks
-  and for a scheduled group that lands more than 5 ps later than its plan,
+  again on an incremental global route), up to the latest sink, and gives a
+  gate whose enable check keeps less than 10 ps the delay ahead of its
+  clock pin that the check needs, within the same bound,
+- swaps non-SLVT clock cells ahead of unscheduled sinks later than 355 ps
+  on global routes (about 335 ps routed) to their SLVT twins,
+- swaps the cells of a scheduled group's own branch that lands more than
+  5 ps later than its plan, one at a time, keeping each swap only if it
+  brings the group nearer its plan,
 
-and measures again. ``scripts/check_clocks.tcl`` then runs on the tree
+and measures again. Every clock gate and clock buffer is then held
+(dont_touch) while any timing repair of the variant runs, in the tree,
+routing and ECO stages, since the tree stage's setup repair had swapped the
+active coefficients' gate to SLVT for its enable check and taken its branch
+25 ps earlier than the balance left it. ``scripts/check_clocks.tcl`` then runs on the tree
 stage's database with global-route parasitics (``TREE_PARASITICS``), and
 ``scripts/leaf_table.tcl`` with ``scripts/leaf_shift.py`` tabulates every
 leaf at the tree stage, routed before the ECO and signed, at SS and FF.
