@@ -223,3 +223,40 @@ the nets it taps routed below M5 in release 1.4, or it must accept new
 buffers of its own on them. This is open; the OpenROAD build here has no
 per-net layer range. Neither trial was judged by sign-off for timing,
 equivalence, DRC or LVS, and the patched netlist was not simulated.
+
+Recorded attempts
+-----------------
+
+Each attempt is ``make RELEASE=1.4 NUM_THREADS=14 signoff`` on a clean
+clone with an empty build folder.
+
+- First (79ceb26, started 02:55): stopped by hand in global placement when
+  trial t2 stopped in the tree stage on ``invalid command name
+  "read_schedule"``. The late-group step had renamed the schedule reader
+  and defined its replacement inside its own namespace (fixed in f062fb2).
+  Its placed database passed the spare check (76 NOR2 within 20 um of the
+  tapped registers against 66 needed).
+- Second (f062fb2, started 03:23, moved to 0580608 before its routing stage,
+  a change to the ECO's extraction only): stopped by hand in the tree stage.
+  The balance measured the arrivals after inserting gate delays while the
+  split nets carried no parasitics, so it read the gated branches' leaves
+  up to 30 ps early and delayed 8 gates and 56 leaves with SLVT BUFx4, about
+  0.6 mW of clock power against release 1.3's 0.17 mW of headroom under
+  19.0 mW. Gates needing under 9 ps also got a whole buffer (fixed in
+  2874ea9).
+- Third (2874ea9, started 04:24): tree stage in 16 minutes; on global
+  routes the balance took the unscheduled sinks from 83.2 to 53.9 ps apart
+  (latest sink 368.6 to 354.1 ps) with 9 leaf moves, 1 gate and 22 leaves
+  delayed and 7 SLVT swaps. ``scripts/check_clocks.tcl`` on its tree
+  database with global-route parasitics then read the unscheduled sinks
+  77.3 ps apart at SS and 78.7 ps at FF, insertion 354.4 ps, and
+  ``acc_late_g0`` and ``g1`` at +2.9 and +3.9 ps against +30 (misses). Two
+  causes: the tree stage's own setup repair, which runs after the balance,
+  had swapped the active coefficients' gate to SLVT for its enable check
+  (``ICGx1_ASAP7_75t_SL`` in the database; its 240 sinks at 250 to 254 ps,
+  about 25 ps earlier than the balance left them), and the late-group step
+  had swapped both lanes' whole branches to SLVT at once. Clock cells are
+  now held out of every timing repair, a gate whose enable check needs it
+  gets its clock pin delayed instead, and the late-group swaps go one cell
+  at a time (f3b803f, 96254b1). The attempt was left running for its
+  routing stage and ECO, which the changes do not touch.
