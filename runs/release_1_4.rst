@@ -114,7 +114,15 @@ database (4 threads), with probes ahead of its detailed route.
 - d5: release 1.4's ECO on the same database. The route probe (the
   router's first iteration on a copy, in a session of its own) named the
   same pin in its first round and nothing in its second; the ECO then
-  routed 83 nets again of 46,123.
+  routed 83 nets again of 46,123. Before the second route, the probe read
+  5,445 broken nets from its copy, because the ECO had extracted its
+  database in the session in between, which drops the router's patches
+  from the wires. With the extraction moved to a copy in a session of its
+  own, d5 ran again: both probes clean after the first named pin, 83 and
+  then 3,187 nets routed again of 46,515 (the hold repair's 18 ps margin
+  added most of the second), and both routes ended with no violation.
+  Sign-off's slack check on the result (release 1.3's configuration, build
+  C's netlist): setup +9.0 ps at SS, hold +14.0 ps at FF.
 
 Repeatability
 -------------

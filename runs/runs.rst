@@ -396,3 +396,12 @@ macros' typical-only views and is an estimate.
      - 
      - 
      - :doc:`release_1_4`
+   * - release 1.4's ECO on build C's routed database (trial d5, second run, 4 and 6 threads): route probe, extraction on a copy, incremental routes of 83 and 3,187 nets of 46,515, no violation after either; sign-off ``--only slack``
+     - ECO, final
+     - +9.0
+     - 0
+     - +14.0 ps (FF)
+     - 
+     - 0
+     - 
+     - :doc:`release_1_4`
