@@ -12,7 +12,7 @@ The routed layouts are in `runs/layout.png` (release 1.1), `runs/grade_150_layou
 - Release 1.2, the same slice at 1.171875 GHz for a 150 GS/s lane, is signed off (`SIGNOFF PASS amxeq_slice_150` with the release bars).
 - Release 1.3, release 1.1's slice with at most 19.0 mW of standard-cell power, is signed off (`SIGNOFF PASS amxeq_slice_lp` with the release bars, clean clone of da65cfd) at 18.83 mW at SS. Hold at FF ends at +8.8 ps, short of the +10 ps aim. The plan is in `doc/spec.rst`, section "Power recovery (release 1.3)", and the builds and runs in `runs/power_1_3.rst`.
 
-- Release 1.4, release 1.3's slice with spare cells for metal-only changes, is not signed off yet. Its variant (`make RELEASE=1.4`, `build/grade_sp`) builds, and its first recorded run from an empty build folder was still running when this landed. The plan is in `doc/spec.rst`, section "Spare cells and repeatable builds (release 1.4)", and the trials in `runs/release_1_4.rst`.
+- Release 1.4, release 1.3's slice with spare cells for metal-only changes, is not signed off. Its variant (`make RELEASE=1.4`, `build/grade_sp`) is in place with its spares, tree-stage balance, incremental ECO route and spare check, and release 1.5's metal-only flow passed sign-off's frozen and routing checks on a trial. Three recorded attempts stopped on faults of the new tree stage, which are fixed; no recorded or release run has finished. The plan is in `doc/spec.rst`, section "Spare cells and repeatable builds (release 1.4)", and the trials and attempts in `runs/release_1_4.rst`.
 
 How each release was built, signed off and rebuilt is in `runs/releases.rst`.
 
@@ -95,7 +95,9 @@ Closed:
 
 Open:
 
-- release 1.4 (issue in progress): the recorded and release runs, the repeatability comparison of the two at the GDS layers, the tree-stage clock check with its leaf table, and the metal-only trial on a database with the kept nets are still to come; the plan, its review (rows V1 to V5) and the trials are in `doc/spec.rst`, `doc/design_review.rst` and `runs/release_1_4.rst`
+- release 1.4: the recorded and release runs, the comparison of the two at the GDS layers, the tree-stage clock check with its leaf table on a full build, and the metal-only trial on a database with the kept nets are still to come; the tree stage's latest changes (clock cells held out of timing repair, enable-check delays, late-group swaps one at a time) have run only in trial t3; the plan, its review (rows V1 to V5) and the trials are in `doc/spec.rst`, `doc/design_review.rst` and `runs/release_1_4.rst`
+- release 1.4's ECO on build C's database reads setup +9.0 ps at SS (goal +10 ps) and hold +14.0 ps at FF (trial d5); the release ECO's port-capture step rounds its delay up past the room it measures (review row V5)
+- release 1.4's spares are 2.18% of the placed cells against about 1.5%, since twice release 1.5's 69 gates must lie beside the tapped registers
 - release 1.5's change needs 69 gates, not about 40, and every net it taps must be routed below M5 in release 1.4 for the frozen layers to hold; nine of the 32 DAC taps and `req_wdata[4]` ran on M5 in trial t1, and nothing in release 1.4's flow holds them down yet
 - on global-route parasitics the tree stage reads the latest sink about 20 ps later than routed, so `scripts/check_clocks.tcl` on the tree stage's database can miss the 350 ps insertion limit while the routed database passes (trial t1: 374.0 ps against 350.3 ps routed)
 
