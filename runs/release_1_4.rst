@@ -268,3 +268,50 @@ clone with an empty build folder.
   gets its clock pin delayed instead, and the late-group swaps go one cell
   at a time (f3b803f, 96254b1). The attempt was left running for its
   routing stage and ECO, which the changes do not touch.
+
+Trial t3
+--------
+
+Trial t3 ran the tree stage as it now stands on the third attempt's placed
+database (release 1.4's netlist with the kept nets and its spares), at
+8 threads, then the routing and final stages. On global routes the balance
+took the unscheduled sinks from 83.2 to 62.8 ps apart, with gate delays for
+four enable checks that read -20.7 to -112.5 ps before the stage's own
+repair (two buffers each), and the repair then ran with 560 clock cells
+held. ``scripts/check_clocks.tcl`` on its tree database with global-route
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - skew among unscheduled ``core_clk`` and ``cfg_clk`` sinks
+     - 72.8 ps
+     - 64.1 ps
+     - 80 ps
+   * - insertion delay, every sink
+     - 368.8 ps (miss)
+     - 254.9 ps
+     - 350 ps
+   * - ``acc_late_g0`` to ``g3`` against +30 ps (SS) and +7 ps (FF)
+     - +27.2, +28.7, +15.7, +15.3 ps
+     - +2.5, +2.9, -0.8, -1.5 ps
+     - within 15 ps
+   * - ``sram_early`` against -50 ps (SS) and -40 ps (FF)
+     - -59.7 ps
+     - -43.7 ps
+     - within 15 ps
+
+The latest sink is a write-data register behind capture channel 1's gate,
+whose two enable-check buffers placed its branch at the latest unscheduled
+mean, and the insertion check takes the latest arrival with the derate. The
+enable checks were measured before the stage's own repair, which is when
+the rule reads them; measured after it they would ask for less. On global
+routes the insertion figure reads about 20 ps above the routed one, so
+this tree database alone does not show whether the routed one meets
+350 ps. These are the next changes to weigh, with a full build to judge
+them.
