@@ -405,3 +405,21 @@ macros' typical-only views and is an estimate.
      - 0
      - 
      - :doc:`release_1_4`
+   * - release 1.4 recorded run, third attempt (2874ea9, 14 threads): tree stage done (unscheduled sinks 83.2 to 53.9 ps apart on global routes at the balance), then the stage's setup repair swapped the active coefficients' gate to SLVT and the late-group step swapped two lanes' branches whole; check on its tree database: skew 77.3 ps (SS), insertion 354.4 ps, ``acc_late_g0``/``g1`` +2.9/+3.9 ps against +30 (misses); stopped by hand in the routing stage's detailed route after the fixes landed
+     - routing (stopped)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release_1_4`
+   * - release 1.4, trial t3 (96254b1's tree stage on the third attempt's placed database, 8 threads): skew 72.8 ps at SS and 64.1 ps at FF, insertion 368.8 ps (miss), lanes 2 and 3 at +15.7 and +15.3 ps against +30, on global-route parasitics of the tree database
+     - tree stage, routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_4`
