@@ -423,3 +423,12 @@ macros' typical-only views and is an estimate.
      - 
      - 
      - :doc:`release_1_4`
+   * - release 1.4, CI on clean clones of 6104377 and c2c56e4 (``env -i``, empty HOME, low priority beside builds): 7 passed, 0 failed in 32 min 13 s and 32 min 30 s
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_4`
