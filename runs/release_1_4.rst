@@ -311,7 +311,15 @@ whose two enable-check buffers placed its branch at the latest unscheduled
 mean, and the insertion check takes the latest arrival with the derate. The
 enable checks were measured before the stage's own repair, which is when
 the rule reads them; measured after it they would ask for less. On global
-routes the insertion figure reads about 20 ps above the routed one, so
-this tree database alone does not show whether the routed one meets
-350 ps. These are the next changes to weigh, with a full build to judge
-them.
+routes the insertion figure reads about 20 ps above the routed one.
+
+t3's routing and final stages ended with no violation, and
+``scripts/check_clocks.tcl`` on its routed database before any ECO passes
+every item, but at the edge: unscheduled sinks 79.2 ps apart at SS
+(48.3 ps at FF, limit 80), insertion 348.4 ps at SS (limit 350),
+``acc_late_g2`` and ``g3`` at +16.1 and +16.5 ps against +30 (13.9 and
+13.5 ps off, limit 15), ``sram_early`` at -56.4 ps against -50. The routed
+skew came out 6 ps wider than on the tree database's global routes, where
+trial t1 had come out 3 ps narrower. The enable-check delays, measured
+before the stage's own repair, are the first thing to weigh before the
+next full build.

@@ -414,8 +414,8 @@ macros' typical-only views and is an estimate.
      - 
      - 
      - :doc:`release_1_4`
-   * - release 1.4, trial t3 (96254b1's tree stage on the third attempt's placed database, 8 threads): skew 72.8 ps at SS and 64.1 ps at FF, insertion 368.8 ps (miss), lanes 2 and 3 at +15.7 and +15.3 ps against +30, on global-route parasitics of the tree database
-     - tree stage, routing
+   * - release 1.4, trial t3 (96254b1's tree stage on the third attempt's placed database, 8 threads): on global routes of the tree database skew 72.8 ps at SS, insertion 368.8 ps (miss), lanes 2 and 3 at +15.7 and +15.3 ps against +30; routed before any ECO, every clock check passes at the edge: skew 79.2 ps at SS and 48.3 ps at FF, insertion 348.4 ps, lanes 2 and 3 13.9 and 13.5 ps off plan
+     - final (no ECO)
      - 
      - 
      - 
