@@ -151,7 +151,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-unset_dont_use *_ASAP7_75t_SL
+# SLVT is lifted for the repairs; the rest of the cell bar stays, so that the clock gates stay
+# as instantiated and no barred register or latch comes in.
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 # Setup is repaired in the functional mode, where scan_en is 0, as sign-off times it. Left free,
 # the scan enable's 3,800 SE pins took the repair's effort (2,296 false endpoints at the routing
 # stage of one pass). Hold is repaired with it free, so that the shift paths are covered.

@@ -32,7 +32,9 @@ report_worst_slack -min
 # Repairs run on the global-route parasitics, and only the legalization that follows each is
 # wrapped in an incremental route: repair inside an incremental route hit a usage underflow in the
 # router (GRT-0229).
-unset_dont_use *_ASAP7_75t_SL
+# SLVT is lifted for the repairs; the rest of the cell bar stays (the clock gates as instantiated).
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement

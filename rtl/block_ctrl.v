@@ -23,7 +23,7 @@ module block_ctrl (
 
     output wire [2:0]  phase,              // 0 idle, 1 wait, 2 capture, 3 loopback, 4 accumulate, 5 done
     output wire [15:0] capture_base,       // capture_start latched at cmd_start
-    output wire [15:0] block_cycles        // cycles from the accumulate-start window to lms_done
+    output wire [15:0] block_cycles        // cycles from the accumulate-start window to the done phase
 );
 
     localparam [2:0] IDLE       = 3'd0;
@@ -97,12 +97,15 @@ module block_ctrl (
     end
 
     // BLOCK CYCLES
+    // Counted from the cycle in which the accumulate-start window is on win_data (accum_hit
+    // sees it a cycle later, in the window register) to the first cycle of the done phase,
+    // in which the chain adds the gradients: the finished cycle counts too.
     always @(posedge clk) begin
         if (rst | cmd_start) begin
             cycles <= 16'd0;
         end else if (accum_hit) begin
-            cycles <= 16'd1;
-        end else if ((state == ACCUMULATE) & ~finished) begin
+            cycles <= 16'd2;
+        end else if (state == ACCUMULATE) begin
             cycles <= cycles + 16'd1;
         end
     end

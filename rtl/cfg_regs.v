@@ -133,6 +133,10 @@ module cfg_regs #(
     assign s_axi_wready  = aw_ready;
     assign s_axi_arready = ar_ready;
 
+    // A transfer takes place only at the edge at which its valids are still 1 with the readies.
+    // A master reset while the readies are high drops them, and the access is then not taken.
+    wire handshake = req_write ? (s_axi_awvalid & s_axi_wvalid) : s_axi_arvalid;
+
     always @(posedge clk) begin
         if (rst) begin
             state        <= IDLE;
@@ -158,7 +162,7 @@ module cfg_regs #(
                     end
                 end
                 ACCEPT: begin
-                    state    <= EXEC;
+                    state    <= handshake ? EXEC : IDLE;
                     aw_ready <= 1'b0;
                     ar_ready <= 1'b0;
                 end
@@ -202,10 +206,10 @@ module cfg_regs #(
     end
 
     // ACCESS PAYLOAD
-    // Held from the accept cycle until the next access, so the core may read it at any time
+    // Held from the handshake until the next access, so the core may read it at any time
     // while its request is open.
     always @(posedge clk) begin
-        if (state == ACCEPT) begin
+        if ((state == ACCEPT) & handshake) begin
             req_addr  <= req_write ? s_axi_awaddr : s_axi_araddr;
             req_wdata <= s_axi_wdata;
             req_wstrb <= s_axi_wstrb;

@@ -22,6 +22,26 @@ proc is_physical_only {master_name} {
     return [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]
 }
 
+# CELL BAR
+# The flow's bar (flow/setup.tcl): fractional-drive cells, clock gates, plain flops and latches.
+# Only the RTL's clock gates (clock_gate.v: u_icg, ICGx1_ASAP7_75t_R) and release 1.4's spare cells,
+# which its spare script places by name, may hold a barred master.
+set barred_patterns {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
+proc is_barred {master_name} {
+    foreach pattern $::barred_patterns {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc is_allowed_barred {inst_name master_name} {
+    if {$master_name eq "ICGx1_ASAP7_75t_R" && [regexp {(^|[./])u_icg$} $inst_name]} {
+        return 1
+    }
+    return [string match spare_c* $inst_name]
+}
+
 set misses 0
 proc judge {label figure limit passed} {
     global misses
@@ -40,6 +60,9 @@ set cell_area 0.0
 set slvt_count 0
 set hold_count 0
 set hold_area 0.0
+set gate_count 0
+set barred_count 0
+set barred_names {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_physical_only [$master getName]]} {
@@ -50,6 +73,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt_count
+    }
+    if {[is_barred [$master getName]]} {
+        if {[is_allowed_barred [$inst getName] [$master getName]]} {
+            incr gate_count
+        } else {
+            incr barred_count
+            if {[llength $barred_names] < 10} {
+                lappend barred_names "[$inst getName] ([$master getName])"
+            }
+        }
     }
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
         incr hold_count
@@ -62,6 +95,12 @@ judge "hold buffers, share of cell area" [format "%.2f%% (%d cells, %.1f of %.1f
     $hold_share $hold_count $hold_area $cell_area] "$hold_area_limit%" [expr {$hold_share <= $hold_area_limit}]
 judge "SLVT, share of cells" [format "%.2f%% (%d of %d)" $slvt_share $slvt_count $cell_count] \
     "$slvt_limit%" [expr {$slvt_share <= $slvt_limit}]
+
+foreach name $barred_names {
+    puts "     barred: $name"
+}
+judge "barred cells beyond the RTL's gates" [format "%d (%d RTL clock gates and spares)" $barred_count $gate_count] \
+    "0" [expr {$barred_count == 0 && $gate_count > 0}]
 
 # STARTING UTILIZATION
 # Synthesized cells and macros over the core of the floorplan, before taps and any repair.
