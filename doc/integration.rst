@@ -35,9 +35,11 @@ Lane-wide rules
 * Send words of 0 into the west end of the chain. The shift by one leaves
   room for 32 slices of full-scale gradients and about 8 M more, not for a
   second full-scale term.
-* Start the chain no earlier than ``BLOCK_CYCLES`` cycles after the window
-  numbered ``ACCUM_START``. A slice that has not finished passes the word unchanged and sets
-  ``STATUS.EARLY_CHAIN``, and its gradient is then missing from the total.
+* Start the chain no earlier than ``BLOCK_CYCLES`` cycles after the cycle in
+  which the window numbered ``ACCUM_START`` is on ``win_data``. A word that
+  arrives in any phase but done, idle included, is passed on unchanged and
+  sets ``STATUS.EARLY_CHAIN``, and the slice's gradient is then missing from
+  the total.
 * During loopback, replay the 2,048 captured windows, and have the monitor
   receiver stamp each sample with the number of the matching captured window
   (``CAPTURE_START`` + row). A sample stamped with the current window number

@@ -150,9 +150,10 @@ First access
 A core reset during an AXI access that has been accepted and waits for the
 core domain ends that access with one ``SLVERR`` response. A write that ends
 so may or may not have taken effect. A response already presented stays
-stable until it is taken. The request handshake between the domains is held
-clear while either domain is in reset, so a reset of one side never creates
-or repeats a request.
+stable until it is taken. A cfg reset ends an accepted access without a
+response, and whether the access took effect is free. The request handshake
+between the domains is held clear while either domain is in reset, so a
+reset of one side never creates or repeats a request.
 
 A core or mon reset flushes both sides of the monitor FIFO, and each side
 stays flushed until the other has also left reset. Monitor words that arrive
@@ -191,8 +192,9 @@ tap ``k``. Output ``j`` of a window is
 A coefficient of 256 is unity gain. The samples of a window appear on
 ``dac_data`` with ``dac_valid`` = 1 exactly 6 cycles after the cycle in which
 the window was on ``win_data``. The latency is the same for every coefficient
-set. A cycle without ``win_valid`` gives a cycle without ``dac_valid``, and
-``dac_data`` is then 0.
+set. A cycle without ``win_valid`` gives a cycle without ``dac_valid``.
+``dac_data`` is 0 in every cycle in which ``dac_valid`` is 0, in reset as
+well.
 
 Coefficients
 ------------
@@ -204,7 +206,9 @@ computed with two sets.
 
 Set load
    ``CONTROL.LOAD`` reads set ``SET_SELECT.LOAD_SET`` from the coefficient SRAM
-   and arms a load at window number ``LOAD_COUNT``. The set is read when the
+   and arms a load at window number ``LOAD_COUNT``. ``LOAD_COUNT`` is copied
+   when the command is served, so a later write of it does not move the armed
+   load. The set is read when the
    command is served, so later writes to that set do not change the armed
    load. The window numbered ``LOAD_COUNT`` is the first one computed with the
    loaded set. The load sets each working coefficient to ``{field, 6'b0}`` and
@@ -229,7 +233,8 @@ Lane total
    ``win_data`` 3 cycles after that last word is the first one computed with
    the updated set. The word index restarts at 0 after any cycle
    without ``gtot_valid``. Words beyond ``NCOEF-1`` are ignored. After a core
-   reset, words are ignored until ``gtot_valid`` has been 0 for a cycle.
+   reset, words are ignored until ``gtot_valid`` has been 0 at a rising edge
+   of ``core_clk`` at which the core domain is out of reset.
 
 A set load meets a lane total
    The load wins. Once a load is applied during a lane-total sequence, the
@@ -244,7 +249,8 @@ Training block
 A block is 2,048 windows. ``CONTROL.START`` copies ``CAPTURE_START`` and
 ``ACCUM_START`` and starts a block from any phase. It also clears the
 accumulators' done state, the loopback count, the drop count and the
-flags. ``CONTROL.ABORT`` returns to idle. The phases are:
+flags. ``CONTROL.ABORT`` returns to idle and clears nothing else (counts,
+flags, ``BLOCK_CYCLES`` and an armed load stay). The phases are:
 
 .. list-table::
    :header-rows: 1
@@ -308,8 +314,12 @@ Accumulate
    Each sum is held in a 28-bit signed accumulator. Accumulation starts a
    fixed number of cycles after the window numbered ``ACCUM_START``, takes
    ``2*TAPS`` cycles a row, and ends in the done phase.
-   ``BLOCK_CYCLES`` gives the number of cycles from the accumulate-start
-   window to the end of the last multiply-accumulate.
+   ``BLOCK_CYCLES`` gives the number of cycles from the cycle in which the
+   window numbered ``ACCUM_START`` is on ``win_data`` to the first cycle of
+   the done phase, in which a chain word is added. It reads 0 after a core
+   reset and after ``START`` until accumulation starts, and holds its total
+   from the done phase until the next ``START`` or core reset. In between,
+   its value is free.
 
 Gradient chain
 --------------
@@ -319,17 +329,18 @@ first, into the west end of the chain. A slice registers the word, adds its
 own gradient ``f`` shifted right by one and sign-extended to 32 bits, and
 registers the sum on ``chain_out_data``. A word leaves exactly 2 cycles after
 it arrives. The sum wraps at 32 bits, which 32 slices cannot reach. A word
-that arrives before the slice is in the done phase is passed on unchanged and
+that arrives in any phase but done, idle included, is passed on unchanged and
 sets ``STATUS.EARLY_CHAIN`` (only a word that would otherwise have been
 added sets it). Words beyond index ``NCOEF-1`` pass unchanged.
 The word index restarts after any cycle without ``chain_in_valid``. After a
-core reset, words are passed unchanged until ``chain_in_valid`` has been 0 for
-a cycle.
+core reset, words are passed unchanged until ``chain_in_valid`` has been 0 at
+a rising edge of ``core_clk`` at which the core domain is out of reset.
 
 Registers
 ---------
 
-The AXI4-Lite slave serves one access at a time. It accepts a write when both
+The AXI4-Lite slave serves one access at a time, and accepts the next only
+after the previous response has been taken. It accepts a write when both
 ``awvalid`` and ``wvalid`` are 1, raising ``awready`` and ``wready`` together
 for one cycle. If a read and a write are both waiting in the same cycle, the
 read is served first. Responses stay until taken. A read or write of an
@@ -427,11 +438,12 @@ Order of requests
 Scan
 ----
 
-In scan shift, ``scan_en`` and ``test_mode`` are 1 and all three clocks run at
-100 MHz. There are eight chains, ``scan_in[c]`` to ``scan_out[c]``: chains 0
-to 5 on ``core_clk``, chain 6 on ``cfg_clk`` and chain 7 on ``mon_clk``. The
-scan flip-flops have only an inverted output, so each stage inverts. In
-functional mode ``scan_out`` is not defined.
+In scan shift, ``scan_en`` and ``test_mode`` are 1. With ``test_mode`` at 1
+all three clocks run at 100 MHz, in capture as in shift. There are eight
+chains, ``scan_in[c]`` to ``scan_out[c]``: chains 0 to 5 on ``core_clk``,
+chain 6 on ``cfg_clk`` and chain 7 on ``mon_clk``. The scan flip-flops have
+only an inverted output, so each stage inverts. In functional mode
+``scan_out`` is not defined.
 
 With ``test_mode`` at 1, in shift as well as in capture (``scan_en`` = 0), the
 reset synchronizers are bypassed and each domain's reset follows its port

@@ -185,7 +185,8 @@ plan below counts edges from the edge at which row ``n`` lands, at ``TAPS``
 
 A row takes exactly ``2*TAPS`` cycles, so a block takes 2,048 x 10 = 20,480
 cycles at ``TAPS`` 5, plus the fill of the read and error stages.
-``BLOCK_CYCLES`` reports the total.
+``BLOCK_CYCLES`` reports the total up to the first cycle of the done phase
+(24,588 at ``TAPS`` 6).
 
 Lane-wide timing
 ----------------
