@@ -205,3 +205,15 @@ the first 1,000 lines of its SS table, it stopped with ``power_split: SS:
 46546 netlist instances without power``; given the whole table with one
 more line of text, it stopped with ``unreadable line``. Both exited 1. The
 whole table passed and summed to sign-off's 20.761 mW.
+
+Barred cells and per-sink offsets
+---------------------------------
+
+``scripts/check_cells.tcl`` counts every cell whose master the flow bars
+(fractional drive, clock gates, plain flops and latches), except the RTL's
+own clock gates (``u_icg``, ``ICGx1_ASAP7_75t_R``) and release 1.4's spares.
+On the placed database of release 1.1's mended run (``place/place.odb``) it
+passed with 0 barred cells and 34 RTL gates. On a copy with
+``u_capture.g_channel[0].u_gate.u_icg`` swapped to ``ICGx1_ASAP7_75t_SL`` it
+printed ``MISS barred cells ... 1 (33 RTL clock gates and spares)`` with the
+cell's name, and exited 1.

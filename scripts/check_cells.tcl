@@ -99,7 +99,7 @@ judge "SLVT, share of cells" [format "%.2f%% (%d of %d)" $slvt_share $slvt_count
 foreach name $barred_names {
     puts "     barred: $name"
 }
-judge "barred cells beyond the RTL's gates" [format "%d (%d RTL clock gates and spares)" $barred_count $gate_count] \
+judge "barred cells, RTL gates aside" [format "%d (%d RTL clock gates and spares)" $barred_count $gate_count] \
     "0" [expr {$barred_count == 0 && $gate_count > 0}]
 
 # STARTING UTILIZATION
