@@ -42,7 +42,10 @@ Plan review
        programmed window counts. A chain word that arrives early passes
        unchanged and sets ``EARLY_CHAIN``.
      - ``+test=chain``: capture and accumulate start in the cycle of their
-       counts, and an early word. ``+test=coef``: a load at ``LOAD_COUNT``
+       counts, and an early word. A chain that starts ``BLOCK_CYCLES``
+       after the accumulate-start window is added whole, and one a cycle
+       earlier passes word 0 and sets ``EARLY_CHAIN``. ``+test=coef``: a
+       load at ``LOAD_COUNT``
    * - 3
      - At 16 bits a coefficient, a set needs 320 bits, which is two rows and
        only 32 sets. The macro has no write mask, so a 32-bit AXI write put
@@ -73,7 +76,9 @@ Plan review
        reset. The AXI ready outputs stay 0 while cfg or core is in reset.
      - ``+test=rst_cfg``, ``+test=rst_core``: reset in mid-request, then
        an access in the first cycle after. ``+test=rst_min_req``: 40 ns
-       resets in every cycle of a request
+       resets in every cycle of a request. ``+test=rst_cfg``: reads and
+       ``STEP``, ``START`` and set writes that a master reset withdraws
+       under the readies take no effect
    * - 6
      - With both FIFO pointers at 3, a mon reset alone clears only the write
        pointer. The read side then sees (0 - 3) mod 16 = 13 words and

@@ -427,6 +427,9 @@ module amxeq_slice_tb;
     bit gtot_blocked = 1'b1;
     bit gtot_load_hit = 1'b0;
     longint chain_first_added = -1;
+    longint chain_last_passed = -1;
+    longint chain_from = 0;              // chain_q waits until this cycle
+    longint done_from = -1;              // cycle in which the model enters the done phase
 
     // expectations, ring indexed by cycle
     int dac_kind [RING];
@@ -436,6 +439,13 @@ module amxeq_slice_tb;
     logic [31:0] chain_b [RING];
     bit chain_either [RING];
     bit chain_switched = 1'b0;
+
+    // chain words counted at the output as added or passed
+    bit tally_on = 1'b0;
+    bit chain_tally [RING];
+    logic [31:0] chain_sent [RING];
+    int tally_added = 0;
+    int tally_passed = 0;
 
     // resets, in core cycles
     bit [2:0] rst_hold = 3'b111;         // {mon, cfg, core}, 1 holds the port low
@@ -471,6 +481,7 @@ module amxeq_slice_tb;
             chain_a[i] = '0;
             chain_b[i] = '0;
             chain_either[i] = 1'b0;
+            chain_tally[i] = 1'b0;
         end
         for (int f = 0; f < ncoef; f++) begin
             working[f] = 0;
@@ -625,6 +636,7 @@ module amxeq_slice_tb;
                                 chain_switched = 1'b1;
                             end else if (chain_out_data === chain_a[slot]) begin
                                 if (chain_switched) fail("chain word passed unchanged after the done phase began");
+                                else chain_last_passed = cycle - 2;
                             end else begin
                                 fail($sformatf("chain_out_data %h, expected %h or %h",
                                                chain_out_data, chain_a[slot], chain_b[slot]));
@@ -638,6 +650,10 @@ module amxeq_slice_tb;
                 end
                 default: ;
             endcase
+            if (chain_tally[slot] && chain_out_valid === 1'b1) begin
+                if (chain_out_data === chain_sent[slot]) tally_passed++;
+                else tally_added++;
+            end
         end
 
         // latency figures
@@ -803,10 +819,16 @@ module amxeq_slice_tb;
         logic [31:0] data;
         logic [32:0] entry;
 
+        if (done_from >= 0 && cycle >= done_from) begin
+            blk = P_DONE;
+            done_state = 1;
+            done_from = -1;
+        end
+
         state = core_state(cycle);
         send = 1'b0;
         data = rand32();
-        if (chain_q.size() > 0) begin
+        if (chain_q.size() > 0 && cycle >= chain_from) begin
             entry = chain_q.pop_front();
             send = entry[32];
             if (send) data = entry[31:0];
@@ -817,6 +839,8 @@ module amxeq_slice_tb;
         slot = int'((cycle + 2) % RING);
         chain_kind[slot] = K_NONE;
         chain_either[slot] = 1'b0;
+        chain_tally[slot] = send && tally_on;
+        chain_sent[slot] = data;
         if (state == S_RESET) begin
             chain_index = 0;
         end else if (!send) begin
@@ -1219,10 +1243,11 @@ module amxeq_slice_tb;
     logic prev_rready = 1'b0;
     logic [1:0] prev_rresp = '0;
     logic [31:0] prev_rdata = '0;
+    bit master_cut = 1'b0;                   // the master dropped its valids in reset, under the readies
 
     always @(posedge cfg_clk) begin
         bit quiet;
-        quiet = port_low[1] || scan_phase;
+        quiet = port_low[1] || scan_phase || master_cut;
         if (quiet) begin
             w_open = 0;
             r_open = 0;
@@ -2246,16 +2271,11 @@ module amxeq_slice_tb;
     endtask
 
     // Lane-wide triggers, extreme accumulators and the chain rules
-    task automatic test_chain();
+    // A block of the extreme vectors with two loopback bytes, from START to its accumulate-start window
+    task automatic extreme_block(input bit early_words, input string where);
         logic [15:0] capture;
         logic [15:0] accum;
-        longint offset;
 
-        start_up();
-        write_random_sets(0, 2, 40);
-        win_enable = 1'b1;
-        cmd_load(0, win_count + 16'd200);
-        wait_load_applied();
         capture = win_count + 16'd400;
         accum = capture + 16'(ROWS) + 16'd300;
         plan_windows(capture, ROWS, 2);
@@ -2264,19 +2284,21 @@ module amxeq_slice_tb;
         cmd_start(capture, accum);
 
         // early chain words in the wait phase
-        random_chain(1);
-        random_chain(1);
-        wait_chain_idle();
-        check_status("early words in wait", 1);
+        if (early_words) begin
+            random_chain(1);
+            random_chain(1);
+            wait_chain_idle();
+            check_status("early words in wait", 1);
+        end
 
         // loopback of two bytes
         wait_blk(P_LOOPBACK);
-        check_status("loopback", 1);
+        check_status({"loopback, ", where}, 1);
         wait_cycles(40);
         mon_push(T_LB, mon_word(0, int'(cap_start), 8'd127));
         mon_push(T_LB, mon_word(3, int'(cap_start) + ROWS - 1, 8'd127));
         wait_mon_drained();
-        check_counts("two bytes");
+        check_counts({"two bytes, ", where});
         pause_num = accum;
         pause_left = 50;
 
@@ -2284,16 +2306,60 @@ module amxeq_slice_tb;
         wait_blk(P_ACCUM);
         compute_grads();
         for (int f = 0; f < ncoef; f++) grad_file[f] = ext_grad[f];
-        check_grads_against("extreme block");
+        check_grads_against(where);
+    endtask
+
+    // A chain sent `lead` cycles from BLOCK_CYCLES after the accumulate-start window, on a block
+    // with the counts of the one that measured it
+    task automatic timed_chain(input int lead, input int cycles, input string where);
+        extreme_block(1'b0, where);
+        for (int f = 0; f < ncoef; f++) begin
+            if (32'(grad[f] >>> 1) == 0) fail("testbench: a zero gradient hides whether its word was added");
+        end
+        done_from = acc_cycle + longint'(cycles);
+        chain_from = done_from + longint'(lead);
+        tally_added = 0;
+        tally_passed = 0;
+        tally_on = 1'b1;
+        for (int i = 0; i < ncoef; i++) chain_q.push_back({1'b1, ext_chain[i][63:32]});
+        chain_q.push_back('0);
+        wait_chain_idle();
+        tally_on = 1'b0;
+        $display("%s: %0d words added, %0d passed unchanged", where, tally_added, tally_passed);
+        if (tally_added != ncoef + lead || tally_passed != -lead) begin
+            fail($sformatf("%s: %0d of %0d words added and %0d passed unchanged, expected %0d passed",
+                           where, tally_added, ncoef, tally_passed, -lead));
+        end
+        wait_phase(P_DONE, 10);
+        check_block_cycles(where);
+        if (block_cycles != cycles) begin
+            fail($sformatf("BLOCK_CYCLES %s is %0d, %0d in a block with the same counts", where, block_cycles, cycles));
+        end
+        check_status(where, 1);
+    endtask
+
+    task automatic test_chain();
+        longint offset;
+        int measured;
+
+        start_up();
+        write_random_sets(0, 2, 40);
+        win_enable = 1'b1;
+        cmd_load(0, win_count + 16'd200);
+        wait_load_applied();
+        extreme_block(1'b1, "extreme block");
         random_chain(ncoef);
         wait_chain_idle();
         check_status("accumulate", 1);
         while (cycle < acc_cycle + row_cycles - 30) @(posedge core_clk);
 
-        // one-word sequences across the end of the block find the first added word
+        // One-word sequences across the end of the block: every word from BLOCK_CYCLES after the
+        // accumulate-start window on is added, every earlier one passed. Words come every other
+        // cycle, so the first added word may be one cycle late when BLOCK_CYCLES falls in a gap.
         done_state = 2;
         chain_switched = 1'b0;
         chain_first_added = -1;
+        chain_last_passed = -1;
         for (int i = 0; i < 60 + FILL_LIMIT; i++) begin
             chain_q.push_back({1'b1, rand32()});
             chain_q.push_back('0);
@@ -2304,9 +2370,12 @@ module amxeq_slice_tb;
         done_state = 1;
         check_block_cycles("extreme block");
         offset = chain_first_added - (acc_cycle + longint'(block_cycles));
-        $display("first added chain word %0d cycles after the accumulate-start window plus BLOCK_CYCLES", offset);
-        if (chain_first_added < 0 || offset < -3 || offset > 4) begin
-            fail($sformatf("done phase starts %0d cycles from accumulate-start window plus BLOCK_CYCLES", offset));
+        $display("first added chain word %0d cycles after the accumulate-start window plus BLOCK_CYCLES, last passed %0d",
+                 offset, chain_last_passed - (acc_cycle + longint'(block_cycles)));
+        if (chain_first_added < 0 || chain_last_passed < 0 || offset < 0
+            || chain_last_passed >= acc_cycle + longint'(block_cycles)) begin
+            fail($sformatf("chain words added from %0d cycles and passed up to %0d cycles after the accumulate-start window plus BLOCK_CYCLES",
+                           offset, chain_last_passed - (acc_cycle + longint'(block_cycles))));
         end
         check_status("done", 1);
 
@@ -2335,6 +2404,12 @@ module amxeq_slice_tb;
         check_status("early word after START", 1);
         cmd_abort();
         check_status("after ABORT", 1);
+
+        // chains timed by the BLOCK_CYCLES just read: from that cycle every word is added, a cycle
+        // earlier word 0 passes and sets EARLY_CHAIN
+        measured = block_cycles;
+        timed_chain(0, measured, "chain at BLOCK_CYCLES");
+        timed_chain(-1, measured, "chain a cycle before BLOCK_CYCLES");
         win_enable = 1'b0;
     endtask
 
@@ -2578,6 +2653,105 @@ module amxeq_slice_tb;
         win_enable = 1'b0;
     endtask
 
+    // An access that the master withdraws as it is reset with the slave: the valids are seen at edge k,
+    // the slave raises its readies after it, and the valids drop before edge k+1, so no transfer takes
+    // place. With `late` 0 the port falls before edge k+1 and the synchronizer takes 2 cycles. With
+    // `late` 1 it falls just after edge k+1, which stands for a fall just ahead of that edge that the
+    // synchronizer resolves a cycle late. `lag` 1 gives awvalid a cfg cycle ahead of wvalid, 2 the other way.
+    task automatic cut_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                              input bit late, input int lag, input string where);
+        bit responded;
+
+        @(posedge cfg_clk);
+        s_axi_awaddr <= #(DRIVE) addr;
+        s_axi_araddr <= #(DRIVE) addr;
+        s_axi_wdata <= #(DRIVE) data;
+        s_axi_wstrb <= #(DRIVE) 4'hF;
+        s_axi_bready <= #(DRIVE) 1'b0;
+        s_axi_rready <= #(DRIVE) 1'b0;
+        if (!write) begin
+            s_axi_arvalid <= #(DRIVE) 1'b1;
+        end else begin
+            s_axi_awvalid <= #(DRIVE) lag != 2;
+            s_axi_wvalid <= #(DRIVE) lag != 1;
+            if (lag != 0) begin
+                @(posedge cfg_clk);
+                s_axi_awvalid <= #(DRIVE) 1'b1;
+                s_axi_wvalid <= #(DRIVE) 1'b1;
+            end
+        end
+
+        // edge k
+        @(posedge cfg_clk);
+        #(0.2ns);
+        if ((write ? s_axi_awready : s_axi_arready) !== 1'b1) begin
+            fail({"testbench: no ready after the valids, so the cut misses its edge, ", where});
+        end
+        if (!late) begin
+            pulse_mask = 3'b010;
+            pulse_left = reset_min;
+        end
+        @(posedge core_clk);
+        s_axi_awvalid <= #(DRIVE) 1'b0;
+        s_axi_wvalid <= #(DRIVE) 1'b0;
+        s_axi_arvalid <= #(DRIVE) 1'b0;
+        master_cut = 1'b1;
+        if (late) begin
+            #(0.2ns);
+            pulse_mask = 3'b010;
+            pulse_left = reset_min;
+        end
+
+        // nothing was taken, so nothing is answered
+        responded = 1'b0;
+        while (pulse_left > 0 || port_low[1]) begin
+            @(posedge cfg_clk);
+            if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) responded = 1'b1;
+        end
+        if (responded) fail({"response to an access withdrawn before its handshake, ", where});
+        master_cut = 1'b0;
+        wait_cycles(4);
+    endtask
+
+    // Lane totals of +/-2^22 saturate every coefficient with STEP 0, and each sequence reverses the last.
+    task automatic saturating_total(input bit sign, input bit wait_done);
+        for (int f = 0; f < ncoef; f++) begin
+            lane_words[f] = ((f % 2 == 0) ^ sign) ? 32'h00400000 : 32'hFFC00000;
+            gtot_q.push_back({1'b1, lane_words[f]});
+        end
+        gtot_q.push_back('0);
+        if (wait_done) wait_reload_done();
+    endtask
+
+    task automatic cut_step_write(input bit late, input int lag, input bit sign, input string where);
+        logic [31:0] data;
+        int wrong;
+        string first;
+
+        // A window computed with the wrong set would stop the run before WORKING is read, so the
+        // windows pause while the second sequence crosses the reset.
+        saturating_total(sign, 1'b1);
+        win_enable = 1'b0;
+        wait_cycles(4);
+        saturating_total(!sign, 1'b0);
+        cut_access(1'b1, A_STEP, 32'h15, late, lag, where);
+        wait_chain_idle();
+        wrong = 0;
+        for (int f = 0; f < ncoef; f++) begin
+            rd(A_WORKING + 12'(4 * f), data);
+            if (data !== (32'(working[f]) & 32'hFFFF)) begin
+                if (wrong == 0) first = $sformatf("WORKING[%0d] reads %h, expected %h", f, data, 16'(working[f]));
+                wrong++;
+                working[f] = int'($signed(data[15:0]));
+            end
+        end
+        if (wrong > 0) fail($sformatf("%0d working coefficients wrong after lane totals across %s, %s", wrong, where, first));
+        win_enable = 1'b1;
+        wait_reload_done();
+        wait_cycles(20);
+        check_config(where);
+    endtask
+
     task automatic test_rst_cfg();
         logic [15:0] capture;
         logic [15:0] number;
@@ -2653,6 +2827,42 @@ module amxeq_slice_tb;
         check_status("after recovery", 1);
         cmd_abort();
         check_status("after ABORT", 1);
+
+        // reads withdrawn in a cfg reset, then the next access
+        wr(A_CAPTURE, 32'h1357);
+        cut_access(1'b0, A_CAPTURE, 32'h0, 1'b0, 0, "a read cut by a cfg reset");
+        rd_expect(A_CAPTURE, 0, 32'hFFFFFFFF, "CAPTURE_START after a read cut by a cfg reset");
+        wr(A_CAPTURE, 32'h2468);
+        cut_access(1'b0, A_CAPTURE, 32'h0, 1'b1, 0, "a read cut by a late cfg reset");
+        rd_expect(A_CAPTURE, 0, 32'hFFFFFFFF, "CAPTURE_START after a read cut by a late cfg reset");
+        cut_access(1'b0, A_SET + 12'(32 * 2 + 4), 32'h0, 1'b1, 0, "a set read cut by a late cfg reset");
+        set_check_row(2, "after a set read cut by a late cfg reset");
+
+        // START and set writes withdrawn in a cfg reset execute nothing
+        wr(A_CAPTURE, win_count + 16'd20000);
+        cut_access(1'b1, A_CONTROL, C_START, 1'b0, 0, "a START cut by a cfg reset");
+        check_status("after a START cut by a cfg reset", 1);
+        wr(A_CAPTURE, win_count + 16'd20000);
+        cut_access(1'b1, A_CONTROL, C_START, 1'b1, 0, "a START cut by a late cfg reset");
+        check_status("after a START cut by a late cfg reset", 1);
+        cmd_abort();
+        wr(A_CAPTURE, win_count + 16'd20000);
+        cut_access(1'b1, A_CONTROL, C_START, 1'b1, 1, "a START with wvalid a cycle late, cut by a late cfg reset");
+        check_status("after a START with wvalid a cycle late, cut by a late cfg reset", 1);
+        cmd_abort();
+        word = rand32();
+        cut_access(1'b1, A_SET + 12'(32 * 2 + 8), word, 1'b0, 0, "a set write cut by a cfg reset");
+        set_check_row(2, "after a set write cut by a cfg reset");
+        cut_access(1'b1, A_SET + 12'(32 * 2 + 8), word, 1'b1, 0, "a set write cut by a late cfg reset");
+        set_check_row(2, "after a set write cut by a late cfg reset");
+        cut_access(1'b1, A_SET + 12'(32 * 2 + 8), word, 1'b1, 2, "a set write with awvalid a cycle late, cut by a late cfg reset");
+        set_check_row(2, "after a set write with awvalid a cycle late, cut by a late cfg reset");
+
+        // STEP writes withdrawn in a cfg reset while lane totals run
+        cut_step_write(1'b0, 0, 1'b0, "a STEP write cut by a cfg reset");
+        cut_step_write(1'b1, 0, 1'b1, "a STEP write cut by a late cfg reset");
+        cut_step_write(1'b1, 1, 1'b0, "a STEP write with wvalid a cycle late, cut by a late cfg reset");
+        check_working("after STEP writes cut by cfg resets");
         win_enable = 1'b0;
     endtask
 
