@@ -208,11 +208,11 @@ SIGNED = $(BUILD_DIR)/$(SIGNED_NAME)
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: ci ci-vectors ci-fourstate ci-formal ci-function ci-early
+.PHONY: ci ci-vectors ci-fourstate ci-formal ci-function ci-mend ci-early
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
-	for step in ci-vectors ci-fourstate ci-formal ci-function ci-variants ci-flow ci-early; do \
+	for step in ci-vectors ci-fourstate ci-formal ci-function ci-mend ci-variants ci-flow ci-early; do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
@@ -291,6 +291,36 @@ ci-formal:
 
 ci-function: $(if $(filter 1.0,$(RELEASE)),,eco-rtl)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+
+# The bench must fail on the two RTL faults mended in d9efc69 (the chain at BLOCK_CYCLES, and a write
+# cut by a cfg reset before its handshake). tests/cases/faults_31.patch puts them back; it was made with
+#   git diff d9efc69 c4a5f16 -- rtl/block_ctrl.v rtl/cfg_regs.v
+# A copy of the tracked files takes the patch and runs release 1.1's bench. The chain and rst_cfg runs
+# must fail with the messages of their tests, and every other run must pass.
+MEND_DIR  = $(BUILD_DIR)/ci_mend
+MEND_LOGS = $(MEND_DIR)/bench/bench
+
+ci-mend:
+	rm -rf $(MEND_DIR) && mkdir -p $(MEND_DIR)/root
+	git ls-files | tar -cf - -T - | tar -xf - -C $(MEND_DIR)/root
+	patch -s --fuzz=0 -d $(MEND_DIR)/root -p1 < tests/cases/faults_31.patch
+	$(MAKE) --no-print-directory -C $(MEND_DIR)/root BUILD_DIR=build eco-rtl > $(MEND_DIR)/eco_rtl.log 2>&1 \
+		|| { tail -20 $(MEND_DIR)/eco_rtl.log; exit 1; }
+	cd $(MEND_DIR)/root && signoff run signoff/amxeq_slice_eco.toml -j 3 --only design,bench \
+		--out $(abspath $(MEND_DIR))/bench > $(abspath $(MEND_DIR))/signoff.log 2>&1 || [ $$? -eq 1 ]
+	@sed -n '/^\(PASS\|FAIL\) /p' $(MEND_DIR)/signoff.log
+	@[ $$(ls $(MEND_LOGS)/run.*.log | wc -l) -eq 12 ] || { echo "ci-mend: not every run left a log"; exit 1; }
+	@for log in $(MEND_LOGS)/run.*.log; do \
+		case $$log in *run.test=chain.log|*run.test=rst_cfg.log) want="BENCH FAIL";; *) want="BENCH PASS";; esac; \
+		grep -qx "$$want" $$log || { echo "ci-mend: $$log does not report $$want"; exit 1; }; \
+	done
+	grep -q "chain words added from .* cycles and passed up to" $(MEND_LOGS)/run.test=chain.log
+	grep -q "chain at BLOCK_CYCLES: .* expected 0 passed" $(MEND_LOGS)/run.test=chain.log
+	grep -q "chain a cycle before BLOCK_CYCLES: .* expected 1 passed" $(MEND_LOGS)/run.test=chain.log
+	grep -q "response to an access withdrawn before its handshake, a read cut" $(MEND_LOGS)/run.test=rst_cfg.log
+	grep -q "STATUS after a START cut by a late cfg reset reads" $(MEND_LOGS)/run.test=rst_cfg.log
+	grep -q "after a set write cut by a late cfg reset reads" $(MEND_LOGS)/run.test=rst_cfg.log
+	grep -q "working coefficients wrong after lane totals across a STEP write cut" $(MEND_LOGS)/run.test=rst_cfg.log
 
 # The flow up to placement is release 1.0's.
 ci-early: global_place
