@@ -217,3 +217,13 @@ passed with 0 barred cells and 34 RTL gates. On a copy with
 ``u_capture.g_channel[0].u_gate.u_icg`` swapped to ``ICGx1_ASAP7_75t_SL`` it
 printed ``MISS barred cells ... 1 (33 RTL clock gates and spares)`` with the
 cell's name, and exited 1.
+
+``scripts/check_clocks.tcl`` now holds the earliest and the latest sink of
+each scheduled group to the plan, where it held the group's mean. On the
+tree stage's database of the same run, read with the placement estimate
+(``TREE_PARASITICS=placement``), ``sram_early`` came out at a mean of
+-64.2 ps at SS and -51.9 ps at FF against plans of -50 and -40 ps. The mean
+lies within 15 ps of plan at both corners, but the earliest macro does not
+(-68.1 and -57.0 ps), and the check printed ``MISS ... offset sram_early
+against plan`` in each mode and corner and exited 1. The four lane groups
+passed there, with 5.6 to 7.0 ps between their earliest and latest sinks.

@@ -153,10 +153,13 @@ foreach row $schedule {
         judge "offset $group" "sinks without a clock arrival" "$plan_tolerance ps of plan" 0
         continue
     }
-    set built [mean $offsets]
+    # Every sink is held to the plan: the earliest and the latest of the group, not its mean.
     set plan [dict get $row $plan_key]
-    judge "offset $group against plan" [format "%.1f ps, plan %.1f" $built $plan] "$plan_tolerance ps" \
-        [expr {abs($built - $plan) <= $plan_tolerance}]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    set latest [tcl::mathfunc::max {*}$offsets]
+    judge "offset $group against plan" \
+        [format "earliest %.1f, latest %.1f, mean %.1f ps, plan %.1f" $earliest $latest [mean $offsets] $plan] \
+        "$plan_tolerance ps" [expr {abs($earliest - $plan) <= $plan_tolerance && abs($latest - $plan) <= $plan_tolerance}]
     set largest [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]
     judge "offset $group, largest sink" [format "%.1f ps" $largest] "$offset_limit ps" \
         [expr {$largest <= $offset_limit}]

@@ -99,7 +99,8 @@ foreach row $schedule {
     set built [mean $offsets]
     dict set offset_of $group $built
     lappend group_rows [list $group [llength $pins] $kind [join [lmap {master count} $masters {string cat "$master $count"}] ", "] \
-        [dict get $row $plan_key] $built [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]]
+        [dict get $row $plan_key] $built [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+        [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]]
 }
 
 # PATHS AROUND EACH GROUP
@@ -233,10 +234,11 @@ puts [format "reference: mean clock arrival of the unscheduled core_clk sinks %.
 puts "sram_early figures rest on the typical-only SRAM views with the corner's derate and are estimates"
 
 puts "\ngroups (ps)"
-puts [format "%-12s %6s  %-19s %8s %8s %8s  %s" group sinks kind plan built largest masters]
+puts [format "%-12s %6s  %-19s %8s %8s %8s %8s %8s  %s" group sinks kind plan built earliest latest largest masters]
 foreach group_row $group_rows {
-    lassign $group_row group count kind masters plan built largest
-    puts [format "%-12s %6d  %-19s %+8.1f %+8.1f %8.1f  %s" $group $count $kind $plan $built $largest $masters]
+    lassign $group_row group count kind masters plan built earliest latest largest
+    puts [format "%-12s %6d  %-19s %+8.1f %+8.1f %+8.1f %+8.1f %8.1f  %s" $group $count $kind $plan $built \
+        $earliest $latest $largest $masters]
 }
 
 puts "\nworst $check_name slack by path (ps), offset out: the group's built offset taken off its sinks"
