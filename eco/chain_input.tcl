@@ -127,35 +127,58 @@ puts "addend registers: [llength $addend_registers], valid register [$valid_regi
 
 # Every register keeps the value of its RTL register, so QN is the inverse.
 
-# SELECT GATE
-# chain_in_valid reaches the addend registers through one inverter and the AOI211 that also sets
-# the early-word flag. The patch needs that gate's function with chain_in_valid high, which is its
-# AOI21 without input B.
-set select_gate ""
-foreach iterm [loads_past_buffers [$block findNet chain_in_valid]] {
-    set inst [$iterm getInst]
-    if {[is_register $inst] || ![string match INV* [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach load [input_loads [output_net $inst]] {
-        if {[reaches_addend [output_net [$load getInst]]]} {
-            lappend select_gate $load
+proc buffered_nets {net} {
+    set found [list $net]
+    foreach iterm [input_loads $net] {
+        if {[is_buffer [$iterm getInst]]} {
+            lappend found {*}[buffered_nets [output_net [$iterm getInst]]]
         }
     }
+    return $found
 }
-if {[llength $select_gate] != 1} {
-    error "expected one gate between chain_in_valid and the addend registers, found [llength $select_gate]"
+
+# SELECT CONE
+# The patch chooses the addend from registered state alone, which is the select logic with
+# chain_in_valid held at 1. Synthesis maps that logic differently from one netlist to the next, so
+# the gates between chain_in_valid and the addend registers are traced. A gate whose output also
+# reaches other registers (the early-word flag) gets a copy with the valid input tied high, and a
+# gate that reaches only the addend registers is rewired in place.
+set valid_port_nets [lmap net [buffered_nets [$block findNet chain_in_valid]] {$net getName}]
+set cone {}
+set queue [lmap name $valid_port_nets {$block findNet $name}]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_register $inst] || [[$inst getMaster] isBlock] || [dict exists $cone [$inst getName]]} {
+            continue
+        }
+        set out [output_net $inst]
+        if {$out eq "NULL" || [lsearch -exact $valid_port_nets [$out getName]] >= 0} {
+            continue
+        }
+        dict set cone [$inst getName] $inst
+        lappend queue $out
+    }
 }
-set select_pin [lindex $select_gate 0]
-set select_inst [$select_pin getInst]
-if {![string match AOI211x* [[$select_inst getMaster] getName]] || [[$select_pin getMTerm] getName] ne "B"} {
-    error "select gate [pin_name $select_pin] ([[$select_inst getMaster] getName]) is not the expected AOI211 input B"
+set shared_gates {}
+set addend_gates {}
+dict for {name inst} $cone {
+    set pins [reached_pins [output_net $inst]]
+    if {[lsearch -glob $pins {u_chain.addend*/D}] < 0} {
+        continue
+    }
+    if {[llength [lsearch -all -inline -not -glob $pins {u_chain.addend*/D}]] > 0} {
+        lappend shared_gates $inst
+    } else {
+        lappend addend_gates $inst
+    }
 }
-set select_net [output_net $select_inst]
-set select_loads [lmap iterm [input_loads $select_net] {
-    expr {[reaches_addend [output_net [$iterm getInst]]] ? $iterm : [continue]}
-}]
-puts "select gate [$select_inst getName], loads towards the addend: [lmap iterm $select_loads {pin_name $iterm}]"
+if {[llength $shared_gates] + [llength $addend_gates] == 0} {
+    error "no gate between chain_in_valid and the addend registers"
+}
+puts "select cone: copied [lmap inst $shared_gates {string cat [$inst getName] " " [[$inst getMaster] getName]}],\
+ rewired [lmap inst $addend_gates {string cat [$inst getName] " " [[$inst getMaster] getName]}]"
 
 proc cell_states {} {
     set states {}
@@ -206,16 +229,67 @@ proc place_at {inst iterms} {
 }
 
 # Addend select without chain_in_valid
-set select_new [new_cell AOI21x1_ASAP7_75t_L eco_chain_select]
-set select_new_net [odb::dbNet_create $block eco_chain_select_net]
-foreach {to from} {A1 A1 A2 A2 B C} {
-    [$select_new findITerm $to] connect [[$select_inst findITerm $from] getNet]
+set tie_cell [new_cell TIEHIx1_ASAP7_75t_R eco_chain_tie]
+set tie_net [odb::dbNet_create $block eco_chain_tie_net]
+[$tie_cell findITerm H] connect $tie_net
+set copy_nets {}
+set index 0
+foreach inst $shared_gates {
+    set copy [new_cell [[$inst getMaster] getName] eco_chain_select_$index]
+    set copy_net [odb::dbNet_create $block eco_chain_select_${index}_net]
+    set output_pin [[[[output_net $inst] getFirstOutput] getMTerm] getName]
+    [$copy findITerm $output_pin] connect $copy_net
+    dict set copy_nets [[output_net $inst] getName] $copy_net
+    dict set copy_of [$inst getName] $copy
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    incr index
 }
-foreach iterm $select_loads {
-    move_load $iterm $select_new_net
+proc select_input {net} {
+    global valid_port_nets tie_net copy_nets
+    if {[lsearch -exact $valid_port_nets [$net getName]] >= 0} {
+        return $tie_net
+    }
+    if {[dict exists $copy_nets [$net getName]]} {
+        return [dict get $copy_nets [$net getName]]
+    }
+    return $net
 }
-[$select_new findITerm Y] connect $select_new_net
-place_at $select_new $select_loads
+foreach inst $shared_gates {
+    set copy [dict get $copy_of [$inst getName]]
+    set free_inputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [select_input [$iterm getNet]]
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        if {$net ne $tie_net} {
+            incr free_inputs
+        }
+    }
+    if {$free_inputs == 0} {
+        error "the copy of [$inst getName] has every input tied high"
+    }
+}
+foreach inst $addend_gates {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [select_input [$iterm getNet]] ne [$iterm getNet]} {
+            move_load $iterm [select_input [$iterm getNet]]
+        }
+    }
+}
+foreach register $addend_registers {
+    set data_pin [$register findITerm D]
+    if {[select_input [$data_pin getNet]] ne [$data_pin getNet]} {
+        move_load $data_pin [select_input [$data_pin getNet]]
+    }
+}
+if {[llength $shared_gates] > 0} {
+    place_at $tie_cell [lmap inst $shared_gates {lindex [$inst getITerms] 0}]
+} else {
+    place_at $tie_cell [lmap inst $addend_gates {lindex [$inst getITerms] 0}]
+}
 
 # OUTPUT SELECT
 # The registered valid chooses between the sum and the word as it came in, at the output
@@ -224,16 +298,6 @@ place_at $select_new $select_loads
 # buffering. Each output register's D becomes v ? d : (~rst & in_data), an AO32 on the flops' QN
 # outputs and their inverses. The inverters and buffers stand beside their sources, so that the
 # adder's start points gain no long wire.
-proc buffered_nets {net} {
-    set found [list $net]
-    foreach iterm [input_loads $net] {
-        if {[is_buffer [$iterm getInst]]} {
-            lappend found {*}[buffered_nets [output_net [$iterm getInst]]]
-        }
-    }
-    return $found
-}
-
 proc registers_by_bit {pattern count} {
     set found {}
     foreach inst [insts_matching $pattern] {
@@ -249,7 +313,6 @@ proc registers_by_bit {pattern count} {
 
 # in_valid's D is chain_in_valid AND ~rst, so its other input gives ~rst
 set valid_gate [[[[$valid_register findITerm D] getNet] getFirstOutput] getInst]
-set valid_port_nets [lmap net [buffered_nets [$block findNet chain_in_valid]] {$net getName}]
 if {![string match AND2x* [[$valid_gate getMaster] getName]]} {
     error "in_valid's D comes from [[$valid_gate getMaster] getName], not an AND2"
 }
