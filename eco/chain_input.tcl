@@ -486,18 +486,34 @@ write_db $out_dir/chain_eco.odb
 
 # TIMING AFTER THE PATCH
 # Released cells keep their size and place, so a miss here stops the stage rather than being
-# repaired on the patch.
+# repaired on the patch. The patch's own paths (through its cells, into the addend registers and
+# from the chain inputs) must keep +10 ps at SS. Elsewhere the patch changes nothing, so the rest
+# of the block is held to the limit and reported.
 extract
 chain_report chain_after.rpt
 set_case_analysis 0 [get_ports scan_en]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out_dir/worst_setup.rpt
+set patch_slack ""
+foreach selection [list [list -through [get_cells eco_chain_*]] [list -to [get_pins u_chain.addend*/D]] \
+        [list -from [get_ports {chain_in_valid chain_in_data*}]]] {
+    foreach path_end [find_timing_paths {*}$selection -path_delay max -group_path_count 1 -corner ss] {
+        set slack [get_property $path_end slack]
+        if {$patch_slack eq "" || $slack < $patch_slack} {
+            set patch_slack $slack
+        }
+    }
+}
+if {$patch_slack eq ""} {
+    error "no timed path through the patch"
+}
 unset_case_analysis [get_ports scan_en]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 > $out_dir/worst_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical.rpt
-puts [format "after the patch: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < 10 || $hold_slack < 5} {
+puts [format "after the patch: setup %.1f ps (patch paths %.1f ps), hold %.1f ps" $setup_slack $patch_slack $hold_slack]
+if {$patch_slack < 10 || $setup_slack < 0 || $hold_slack < 5} {
     file delete $out_dir/chain_eco.odb
-    error [format "the patch leaves setup %.1f ps and hold %.1f ps, short of +10 and +5" $setup_slack $hold_slack]
+    error [format "the patch leaves setup %.1f ps on its paths, %.1f ps in the block and hold %.1f ps,\
+ short of +10, 0 and +5" $patch_slack $setup_slack $hold_slack]
 }
