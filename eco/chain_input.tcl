@@ -24,6 +24,24 @@ proc chain_report {file_name} {
 }
 chain_report chain_before.rpt
 
+# SLEW ON THE RELEASED WIRES
+# Pins over the slew limit at either corner, read on the routed wires before any edit. The patch
+# gives their loads a buffer of their own (SLEW SPLITS), since the released drivers keep their size.
+report_check_types -max_slew -violators > $out_dir/slew_before.rpt
+set slew_file [open $out_dir/slew_before.rpt]
+set slew_pins {}
+foreach line [split [read $slew_file] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        if {$pin_name ni $slew_pins} {
+            lappend slew_pins $pin_name
+        }
+    } elseif {[string match *VIOLATED* $line]} {
+        error "unread line in the slew report: $line"
+    }
+}
+close $slew_file
+puts "pins over the slew limit before the patch: [llength $slew_pins]"
+
 # QUERIES
 proc insts_matching {pattern} {
     set found {}
@@ -289,6 +307,42 @@ if {[llength $shared_gates] > 0} {
     place_at $tie_cell [lmap inst $shared_gates {lindex [$inst getITerms] 0}]
 } else {
     place_at $tie_cell [lmap inst $addend_gates {lindex [$inst getITerms] 0}]
+}
+
+# SLEW SPLITS
+# The loads over the limit move to a BUFx12f at their middle, driven from their net.
+proc find_iterm {pin_name} {
+    set block [ord::get_db_block]
+    set inst_name [file dirname $pin_name]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "no instance for the pin $pin_name"
+    }
+    return [$inst findITerm [file tail $pin_name]]
+}
+set slew_loads {}
+foreach pin_name $slew_pins {
+    set iterm [find_iterm $pin_name]
+    if {[$iterm isInputSignal]} {
+        dict lappend slew_loads [[$iterm getNet] getName] $iterm
+    }
+}
+set index 0
+dict for {net_name loads} $slew_loads {
+    set buffer [new_cell BUFx12f_ASAP7_75t_R eco_chain_slew_$index]
+    set buffer_net [odb::dbNet_create $block eco_chain_slew_${index}_net]
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    dict set edited_nets $net_name [$block findNet $net_name]
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $loads {
+        move_load $iterm $buffer_net
+    }
+    place_at $buffer $loads
+    puts "slew split of $net_name: [llength $loads] loads to [$buffer getName]"
+    incr index
 }
 
 # OUTPUT SELECT
