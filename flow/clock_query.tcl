@@ -399,6 +399,29 @@ proc tune_delays {groups {flavour R}} {
             [lindex $list end] swapMaster [[ord::get_db] findMaster $master]
         }
     }
+
+    # then the buffer before it, which drives only the last one
+    set best_error [lmap group $groups latency [group_latencies $groups] {expr {abs($latency - [dict get $group target])}}]
+    set best_master [lmap list $buffers {expr {[llength $list] > 1 ? [[[lindex $list end-1] getMaster] getName] : ""}}]
+    foreach size $sizes {
+        foreach list $buffers {
+            if {[llength $list] > 1} {
+                [lindex $list end-1] swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
+            }
+        }
+        foreach group $groups latency [group_latencies $groups] index [lsearch -all $groups *] list $buffers {
+            set error [expr {abs($latency - [dict get $group target])}]
+            if {[llength $list] > 1 && $error < [lindex $best_error $index]} {
+                lset best_error $index $error
+                lset best_master $index ${size}_ASAP7_75t_$flavour
+            }
+        }
+    }
+    foreach list $buffers master $best_master {
+        if {[llength $list] > 1} {
+            [lindex $list end-1] swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
     foreach group $groups latency [group_latencies $groups] list $buffers {
         puts [format "%s: %d delay buffers, mean latency %.1f ps at SS against %.1f" \
             [dict get $group prefix] [llength $list] $latency [dict get $group target]]

@@ -135,6 +135,42 @@ dict for {root_name pins} $by_root {
 }
 tune_delays $sram_groups
 
+# SRAM BRANCH TRIM
+# The branch lands up to a delay buffer short of its target, which is coarse when every macro
+# must lie within 15 ps of plan. The branch buffer, then the channel drivers, take the size that
+# brings the macros' mean nearest the target.
+foreach group $sram_groups {
+    set target [dict get $group target]
+    set pins [dict get $group pins]
+    set prefix [dict get $group prefix]
+    set index [string range $prefix [string length sram_branch] end]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {[string match sram_channel${index}_* [$inst getName]]} {
+            lappend drivers $inst
+        }
+    }
+    foreach cells [list [list [$block findInst $prefix]] $drivers] {
+        set best_master [[[lindex $cells 0] getMaster] getName]
+        set best_error [expr {abs([group_latency $pins ss] - $target)}]
+        foreach size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f} {
+            foreach cell $cells {
+                $cell swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+            }
+            set error [expr {abs([group_latency $pins ss] - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best_master ${size}_ASAP7_75t_SL
+            }
+        }
+        foreach cell $cells {
+            $cell swapMaster [[ord::get_db] findMaster $best_master]
+        }
+        puts [format "%s: %s on %d cells, mean latency %.1f ps at SS against %.1f" $prefix $best_master \
+            [llength $cells] [group_latency $pins ss] $target]
+    }
+}
+
 # The branch loads the tree a little, so the late groups count from the latency as it is now.
 set reference_ss [reference_latency ss $scheduled_pins]
 puts [format "core_clk mean latency of unscheduled sinks with the SRAM branch: %.1f ps at SS" $reference_ss]
