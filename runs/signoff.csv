@@ -34,22 +34,22 @@ amxeq_slice_150,synth_cells,39211
 amxeq_slice_150,timed_endpoints,22438
 amxeq_slice_150,wire_length_um,396184
 amxeq_slice_eco,bench_chain_latency_cycles,2
-amxeq_slice_eco,bench_lms_block_cycles,24586
+amxeq_slice_eco,bench_lms_block_cycles,24588
 amxeq_slice_eco,bench_samples_per_cycle,4
 amxeq_slice_eco,bench_window_latency_cycles,6
-amxeq_slice_eco,cell_area_um2,6351.21
+amxeq_slice_eco,cell_area_um2,6374.3
 amxeq_slice_eco,core_area_um2,38214.8
 amxeq_slice_eco,die_area_um2,39999.4
 amxeq_slice_eco,excepted_endpoints,154
 amxeq_slice_eco,exceptions,22
-amxeq_slice_eco,hold_slack_ns,0.009999
+amxeq_slice_eco,hold_slack_ns,0.010779
 amxeq_slice_eco,max_delays_ns,10.9143
 amxeq_slice_eco,period_ns,0.914286
-amxeq_slice_eco,power_mw,144.034
-amxeq_slice_eco,setup_slack_ns,0.018843
-amxeq_slice_eco,synth_cells,39211
+amxeq_slice_eco,power_mw,144.203
+amxeq_slice_eco,setup_slack_ns,0.016987
+amxeq_slice_eco,synth_cells,38624
 amxeq_slice_eco,timed_endpoints,22438
-amxeq_slice_eco,wire_length_um,388094
+amxeq_slice_eco,wire_length_um,394367
 amxeq_slice_lp,bench_chain_latency_cycles,2
 amxeq_slice_lp,bench_lms_block_cycles,24586
 amxeq_slice_lp,bench_samples_per_cycle,4
