@@ -166,10 +166,11 @@ Hold uncertainty is 10 ps.
 
 The SDC refers every budget to the register nearest the mean arrival, so the
 reference follows the built tree at each corner. Sign-off holds every
-register on a port path within 5% of the period of the mean. The largest
-distance for ``core_clk`` is 34.4 ps at SS (``dac_data[0]``) and 25.7 ps at
-FF (``u_capture.window[99]``), against 45.7 ps. For ``cfg_clk`` and
-``mon_clk`` it stays under 5 ps.
+register on a port path within 5% of the period of the mean. In release
+1.1's mended layout the largest distance for ``core_clk`` is 38.8 ps at SS
+(``u_lms.g_lane[2].u_lane.product[12]``) and 29.2 ps at FF
+(``u_capture.window[22]``), against 45.7 ps. For ``cfg_clk`` it is 9.3 ps at
+SS and 11.2 ps at FF against 91.4 ps, and for ``mon_clk`` under 2 ps.
 
 The skew schedule moves no port register. Its SRAM group is not counted in
 the mean, because macros are left out of it, and its four late accumulator
@@ -192,7 +193,7 @@ get exactly the outside share, counted from the mean arrival in the
 arrival table. Setup is timed with the SS view and hold with the FF view,
 each in a session of its own.
 
-.. list-table:: Lane composition on the views of release 1.1 (release 1.0 in brackets)
+.. list-table:: Lane composition on the views of release 1.1's mended layout (its first layout in brackets)
    :header-rows: 1
 
    * - Path
@@ -200,37 +201,37 @@ each in a session of its own.
      - Slack
    * - chain, west to east, 30 ps skew
      - setup SS
-     - +420.6 ps (+170.2)
+     - +420.1 ps (+420.6)
    * - chain, west to east, 30 ps skew
      - hold FF
-     - +39.4 ps (+39.3)
+     - +33.8 ps (+39.4)
    * - north ``win_*`` at 410 ps
      - setup SS
-     - +72.1 ps (+73.1)
+     - +73.5 ps (+72.1)
    * - north ``gtot_*`` at 500 ps
      - setup SS
-     - +90.3 ps (+90.5)
+     - +93.9 ps (+90.3)
    * - south ``dac_*`` at 365 ps
      - setup SS
-     - +216.1 ps (+215.8)
+     - +261.1 ps (+216.1)
    * - north ``win_*`` at 0 ps
      - hold FF
-     - +27.3 ps (+27.9)
+     - +23.1 ps (+27.3)
    * - north ``gtot_*`` at 0 ps
      - hold FF
-     - +32.7 ps (+33.2)
+     - +23.3 ps (+32.7)
    * - south ``dac_*`` at 0 ps
      - hold FF
-     - +55.3 ps (+55.6)
+     - +53.1 ps (+55.3)
 
 The two chain budgets fit the period with room. Together with the 30 ps
 skew and 27.4 ps of uncertainty, 320 + 320 ps leave 216.9 ps of the
 914.3 ps. Each side also keeps within its own share, which
 ``lane_compose.tcl`` judges with ``LANE_SPLIT=1``. The west slice's
-``chain_out`` is valid 201.8 ps after its mean arrival, 118.2 ps inside the
+``chain_out`` is valid 182.2 ps after its mean arrival, 137.8 ps inside the
 east slice's 320 ps input budget, and the east slice's ``chain_in`` needs its
-data 259.5 ps before its next mean edge, 60.5 ps inside the west slice's
-output budget. The lane can therefore budget the two sides of the abutment
+data 257.7 ps before its next mean edge, 62.3 ps inside the west slice's
+output budget (``make signoff SIGNOFF_FLAGS=--release`` at 578901b). The lane can therefore budget the two sides of the abutment
 separately.
 
 In release 1.0 the chain input needed 518.3 ps, 198.3 ps more than the

@@ -13,21 +13,16 @@ of the unscheduled ``core_clk`` sinks. A buffer offset shrinks at FF, so
 each group is planned at both corners from the same cells, and hold at FF is
 judged against the FF value.
 
-Every figure below comes from ``make skew-report`` in clean build 4 (make
-signoff on a clean checkout, commit d8b1e6c), on its ECO database
-(``eco_final``), one session for each mode and corner, with the SS and FF
-parasitics extracted for that database. Rows of ``sram_early`` rest on the
-macros' typical-only timing views with the corner derate of the SDC and are
-estimates. The reasons in the group table give the figures that led to each
-group when the schedule was planned, and these were not measured again.
-
-Release 1.1, the chain input ECO, keeps the tree's cells, places and sinks
-as they are (sign-off's frozen check). Its rerouting and the rebuilt release
-1.0 database move the as-built offsets by under 1 ps: ``sram_early`` -47.0 ps
-at SS and -41.5 ps at FF, the accumulator groups +24.3 to +33.7 ps at SS and
-+2.5 to +6.3 ps at FF, the largest single sink 49.8 ps, and the reference
-259.0 ps at SS and 174.9 ps at FF (``make skew-report`` in the release 1.1
-run). The tables below keep the figures of clean build 4.
+Every figure below comes from ``make skew-report`` in release 1.1's release
+run on its mended layout (``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of c1df226 brought to 578901b), on its database after the chain
+input ECO (``chain_final``), one session for each mode and corner, with the
+SS and FF parasitics extracted for that database. Rows of ``sram_early``
+rest on the macros' typical-only timing views with the corner derate of the
+SDC and are estimates. The reasons in the group table give the figures that
+led to each group when the schedule was planned, and these were not measured
+again. The chain input ECO keeps the tree's cells, places and sinks as they
+are (sign-off's frozen check).
 
 Groups
 ------
@@ -56,11 +51,11 @@ Groups
        feeds itself on the same branch, and its readout into the chain
        register has over 300 ps to give.
    * - ``acc_late_g1``
-     - 168 ring registers of lane 1, two of them SLVT
+     - 168 ring registers of lane 1, two of them SLVT and one ``SDFHx2``
      - as lane 0
      - as lane 0
    * - ``acc_late_g2``
-     - 168 ring registers of lane 2, one of them SLVT
+     - 168 ring registers of lane 2
      - as lane 0
      - as lane 0
    * - ``acc_late_g3``
@@ -74,70 +69,72 @@ late branch.
 Offsets
 -------
 
-.. list-table:: Offsets in ps, planned and as routed
+Every sink of a group must lie within 15 ps of the group's plan, so the
+table gives the earliest and the latest sink beside the mean. ``shift``
+reads the same as ``func`` at both corners.
+
+.. list-table:: Offsets in ps, planned and as routed (``func`` and ``shift``)
    :header-rows: 1
 
    * - Group
      - Plan SS
-     - ``func`` SS
-     - ``shift`` SS
+     - Mean SS
+     - Earliest, latest SS
      - Plan FF
-     - ``func`` FF
-     - ``shift`` FF
-     - Largest sink SS / FF
+     - Mean FF
+     - Earliest, latest FF
    * - ``sram_early`` (estimate)
      - -50
-     - -46.5
-     - -46.5
+     - -52.4
+     - **-65.8**, -46.8
      - -40
-     - -41.1
-     - -41.1
-     - 49.2 / 45.1
+     - -47.6
+     - **-55.6**, -43.0
    * - ``acc_late_g0``
      - +30
-     - +25.0
-     - +25.0
+     - +35.1
+     - +31.3, +39.8
      - +7
-     - +3.1
-     - +3.1
-     - 28.7 / 7.3
+     - +7.7
+     - +3.4, +12.7
    * - ``acc_late_g1``
      - +30
-     - +32.2
-     - +32.2
+     - +31.1
+     - +27.8, +34.3
      - +7
-     - +4.4
-     - +4.4
-     - 37.0 / 9.6
+     - +2.8
+     - -1.2, +6.5
    * - ``acc_late_g2``
      - +30
-     - +34.2
-     - +34.2
+     - +32.3
+     - +27.2, +36.3
      - +7
-     - +6.8
-     - +6.8
-     - 38.6 / 11.6
+     - +4.4
+     - -1.5, +8.8
    * - ``acc_late_g3``
      - +30
-     - +34.4
-     - +34.4
+     - +33.3
+     - +29.2, +37.3
      - +7
-     - +6.4
-     - +6.4
-     - 38.7 / 10.9
+     - +4.5
+     - -0.2, +8.8
 
-The reference is 258.3 ps at SS and 174.3 ps at FF. Every group lies within
-5 ps of its plan (the limit is 15 ps), and no single sink is more than
-49.2 ps off the reference. Lane 0 comes out 5 ps short of its plan at SS and
-the other lanes up to 4.4 ps over it. At FF the lane offsets are 3.1 to
-6.8 ps against the 7 ps planned.
+The reference is 255.9 ps at SS and 176.4 ps at FF. Every sink of the four
+accumulator groups lies within 9.8 ps of plan at SS and 8.5 ps at FF. The
+SRAM group's mean lies 2.4 ps from plan at SS and 7.6 ps at FF, but its earliest macro, the
+coefficient SRAM ``u_coef.u_sets.u_macro``, is 15.8 ps ahead of plan at SS
+and 15.6 ps at FF. This is a miss of the 15 ps tolerance, listed in
+``signoff/pending``. The coefficient SRAM stands alone in the north-west
+corner with a channel driver of its own. The tree stage sizes the SRAM branch
+and its drivers on the placement estimate, which put all 17 macros within
+9 ps of each other, so it never saw the routed lead of that one macro.
 
 Setup gained at SS
 ------------------
 
 We split the paths around each group by where they start and end, and take
-the worst setup slack of each kind. The column "offset out" is the
-same slack with the group's as-routed offset taken off its sinks. A path
+the worst setup slack of each kind. The column "offset out" is the same
+slack with the group's as-routed mean offset taken off its sinks. A path
 into the group loses the offset from its capture clock, a path out of the
 group gets it back on its launch clock, and a path inside the group keeps its
 slack. This leaves out the branch's own derate (5% of the offset) and slew
@@ -153,84 +150,82 @@ changes, so the figure is good to about 2 ps.
      - Worst path
    * - ``sram_early`` (estimate)
      - SRAM read, gains
-     - +168.7
-     - +122.2
-     - ``u_loopback.g_bank[3]`` ``rd_out[13]`` to ``u_loopback.fresh``
+     - +147.8
+     - +95.3
+     - ``u_loopback.g_bank[4]`` ``rd_out[25]`` to ``u_loopback.fresh``
    * - ``sram_early`` (estimate)
      - into the SRAMs, costs
-     - +264.9
-     - +311.4
-     - ``u_capture.g_channel[0].g_bank[0].u_bank.wdata[94]`` to
-       ``g_bank[2]`` ``wd_in[94]``
+     - +266.5
+     - +318.9
+     - ``u_capture.g_channel[1].g_bank[0].u_bank.wdata[30]`` to
+       ``g_bank[2]`` ``wd_in[30]``
    * - ``acc_late_g0``
      - product into the ring, gains
-     - +66.3
-     - +41.3
-     - ``product[0]`` to ``gradients[163]``
+     - +32.7
+     - -2.5
+     - ``product[0]`` to ``gradients[167]``
    * - ``acc_late_g0``
      - ring head through the adder
-     - +72.8
-     - +72.8
-     - ``gradients[0]`` to ``gradients[163]``
+     - +47.0
+     - +47.0
+     - ``gradients[0]`` to ``gradients[167]``
    * - ``acc_late_g0``
      - ring into the chain register, costs
-     - +330.2
-     - +355.2
-     - ``gradients[12]`` to ``u_chain.addend[11]``
+     - +376.2
+     - +411.3
+     - ``gradients[7]`` to ``u_chain.addend[6]``
    * - ``acc_late_g1``
      - product into the ring
-     - +42.1
-     - +9.8
-     - ``product[0]`` to ``gradients[331]``
+     - +18.5
+     - -12.5
+     - ``product[0]`` to ``gradients[335]``
    * - ``acc_late_g1``
      - ring head through the adder
-     - +48.9
-     - +48.9
-     - ``gradients[169]`` to ``gradients[331]``
+     - +49.3
+     - +49.3
+     - ``gradients[170]`` to ``gradients[335]``
    * - ``acc_late_g1``
-     - ring into the chain register
-     - +347.4
-     - +379.6
-     - ``gradients[180]`` to ``u_chain.addend[11]``
+     - ring out (to ``scan_out[1]``)
+     - +278.4
+     - +309.5
+     - ``gradients[304]`` to ``scan_out[1]``
    * - ``acc_late_g2``
-     - product into the ring
-     - +43.9
-     - +9.7
-     - ``product[2]`` to ``gradients[499]``
-   * - ``acc_late_g2``
-     - ring head through the adder
-     - +31.4
-     - +31.4
-     - ``gradients[338]`` to ``gradients[499]``
-   * - ``acc_late_g2``
-     - ring into the chain register
-     - +354.2
-     - +388.4
-     - ``gradients[337]`` to ``u_chain.addend[0]``
-   * - ``acc_late_g3``
      - product into the ring
      - +47.7
-     - +13.3
-     - ``product[0]`` to ``gradients[671]``
+     - +15.4
+     - ``product[0]`` to ``gradients[499]``
+   * - ``acc_late_g2``
+     - ring head through the adder
+     - +54.3
+     - +54.3
+     - ``gradients[336]`` to ``gradients[499]``
+   * - ``acc_late_g2``
+     - ring into the chain register
+     - +392.4
+     - +424.7
+     - ``gradients[340]`` to ``u_chain.addend[3]``
+   * - ``acc_late_g3``
+     - product into the ring
+     - +38.1
+     - +4.7
+     - ``product[0]`` to ``gradients[667]``
    * - ``acc_late_g3``
      - ring head through the adder
-     - +88.1
-     - +88.1
-     - ``gradients[505]`` to ``gradients[671]``
+     - +56.9
+     - +56.9
+     - ``gradients[504]`` to ``gradients[667]``
    * - ``acc_late_g3``
      - ring into the chain register
-     - +394.6
-     - +429.0
-     - ``gradients[516]`` to ``u_chain.addend[11]``
+     - +411.8
+     - +445.1
+     - ``gradients[520]`` to ``u_chain.addend[15]``
 
 The ring registers carry the names ``gradients[*]`` in the netlist, and the
 product registers are ``u_lms.g_lane[N].u_lane.product[*]``. Without its
-offset no lane would miss setup, but the product path of lanes 1 and 2 would
-keep less than 10 ps and that of lane 3 about 13 ps. With the offsets the
-product path keeps at least +42.1 ps in every lane. In lane 2 the tighter
-accumulate path starts at the ring head (+31.4 ps), which the offset does not
-move. In ``shift`` (10 ns tester clock) every one of these paths keeps more
-than 5.8 ns at SS.
+offset the product path of lanes 0 and 1 would miss setup (-2.5 and
+-12.5 ps), and that of lane 3 would keep under 5 ps. With the offsets it
+keeps at least +18.5 ps in every lane. In ``shift`` (10 ns tester clock)
+every one of these paths keeps more than 5.8 ns at SS.
 
 Hold cost at FF
 ---------------
@@ -245,31 +240,30 @@ The offsets are small at FF, so the hold they cost is small too.
      - Inside the group
      - Out of the group, as routed / offset out
    * - ``sram_early`` (estimate)
-     - +12.9 / -28.2 (gains)
+     - +14.1 / -33.6 (gains)
      - no path
-     - +88.7 / +129.7 (costs)
+     - +64.7 / +112.3 (costs)
    * - ``acc_late_g0``
-     - +13.9 / +17.0 (costs)
-     - +16.4
-     - +14.2 / +11.2 (gains)
+     - +12.3 / +20.0 (costs)
+     - +15.7
+     - +17.0 / +9.3 (gains)
    * - ``acc_late_g1``
-     - +12.4 / +16.8
-     - +17.1
-     - +14.3 / +9.9
-   * - ``acc_late_g2``
-     - +14.3 / +21.1
+     - +12.1 / +14.9
      - +16.4
-     - +14.3 / +7.4
+     - +13.6 / +10.8
+   * - ``acc_late_g2``
+     - +12.5 / +16.8
+     - +17.8
+     - +15.3 / +11.0
    * - ``acc_late_g3``
-     - +16.4 / +22.7
-     - +16.3
-     - +15.4 / +9.0
+     - +10.9 / +15.4
+     - +16.4
+     - +13.9 / +9.4
 
-The same slacks come out in ``shift``. The worst hold path into every ring
-ends at a scan input (``SI``). It starts at a product register in lanes 1
-and 3, at the ring of lane 1 in lane 2, and at the chain word index
-(``u_chain.in_index[0]``) in lane 0. Without the early clock the SRAM inputs
-would miss hold by 28.2 ps, and with it no group is below +12 ps.
+The worst hold path into lanes 0, 1 and 3 ends at a scan input (``SI``), and
+into lane 2 at a ring register's data input from its product register.
+Without the early clock the SRAM inputs would miss hold by 33.6 ps, and with
+it no group is below +10.9 ps.
 
 Hold buffers are the cells named ``hold<N>`` by hold repair. The table counts
 those in the fan-in of the group's data pins, those of them whose every
@@ -287,43 +281,39 @@ outputs, and those on paths from the group back into itself.
      - Inside
    * - ``sram_early``
      - 1,704
-     - 301, 21.94
-     - 231, 16.84
-     - 0
+     - 134, 9.77
+     - 94, 6.85
+     - 16, 1.17
      - 0
    * - ``acc_late_g0``
      - 504
-     - 48, 3.50
-     - 48, 3.50
-     - 21, 1.53
+     - 71, 5.18
+     - 71, 5.18
+     - 32, 2.33
      - 0
    * - ``acc_late_g1``
      - 504
-     - 55, 4.01
-     - 52, 3.79
-     - 67, 4.88
+     - 61, 4.45
+     - 59, 4.30
+     - 74, 5.39
      - 0
    * - ``acc_late_g2``
      - 504
+     - 100, 7.29
      - 95, 6.93
-     - 92, 6.71
-     - 55, 4.01
-     - 4, 0.29
+     - 61, 4.45
+     - 0
    * - ``acc_late_g3``
      - 504
-     - 42, 3.06
-     - 42, 3.06
-     - 21, 1.53
-     - 1, 0.07
+     - 74, 5.39
+     - 69, 5.03
+     - 34, 2.48
+     - 7, 0.51
 
-In ``shift`` the fan-in of each ring holds 3 more buffers (0.22 um2), and
-the other columns are the same. The early clock does not keep the macro
-inputs free of hold buffers. The 231 buffers that reach nothing but SRAM
-inputs take 16.84 um2, 6.7% of all hold-buffer area. Hold repair works to a
-margin of 15 ps after the tree and after routing and 12 ps in the ECO, so it
-buffers every macro input that the early clock alone leaves below that
-margin. The worst of those inputs ends at +12.9 ps. No hold buffer sits
-behind the SRAM outputs.
+The 94 buffers that reach nothing but SRAM inputs take 6.85 um2, 2.7% of all
+hold-buffer area. Hold repair works to a margin of 15 ps after the tree and
+after routing and 12 ps in the ECO, so it buffers every macro input that the
+early clock alone leaves below that margin.
 
 Figures around the schedule
 ---------------------------
@@ -336,25 +326,25 @@ Figures around the schedule
      - FF
      - Limit
    * - skew among unscheduled ``core_clk`` and ``cfg_clk`` sinks (3,765)
-     - 51.9 ps
-     - 52.1 ps
+     - 61.6 ps
+     - 60.6 ps
      - 80 ps
    * - skew among ``mon_clk`` sinks (255)
-     - 4.5 ps
-     - 4.7 ps
+     - 6.0 ps
+     - 6.3 ps
      - 80 ps
    * - largest insertion delay, scheduled sinks included
-     - 321.4 ps (ring of lane 3)
-     - 217.9 ps (``u_capture.window[99]``)
+     - 319.0 ps (``gradients[109]``)
+     - 228.3 ps (``u_coef.clamped[16]``)
      - 350 ps
    * - largest single offset (SRAM, estimate)
-     - -49.2 ps (``u_capture.g_channel[0].g_bank[1]``)
-     - -45.1 ps (``u_loopback.g_bank[6]``)
+     - -65.8 ps (``u_coef.u_sets``)
+     - -55.6 ps (``u_coef.u_sets``)
      - 100 ps
    * - hold buffers, share of standard-cell area
-     - 3.96% (3,440 cells, 250.8 of 6,334.7 um2)
+     - 4.03% (3,524 cells, 256.9 of 6,374.3 um2)
      -
-     - 10% (633.5 um2)
+     - 10% (637.4 um2)
 
 The figures are the same in ``func`` and ``shift``. The tree uses SLVT
 buffers (BUFx16f at the root and trunk, BUFx12 and BUFx16f below). RVT and

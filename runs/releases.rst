@@ -22,6 +22,25 @@ Release 1.1 is the chain input ECO on the release 1.0 database, built by commit 
 
 The groundwork for the 150 GS/s grade moved the clock periods and port budgets of the release constraints, the synthesis target and the lane composition into variables with release 1.1's values as defaults. Release 1.1 was then built again, ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of commit 6fbf02c with an empty build folder (2 h 14 min). It ended ``SIGNOFF PASS amxeq_slice_eco: 29 passed`` (record 19 of 19) with every own script passing, and its twelve slacks agree with the recorded run to 2 fs (``runs/release_1_1_rebuild.rst``). Every stage output up to the router is byte for byte the recorded run's. The stage keys of synthesis and of every stage that reads the constraints changed (23 of 29), because a key hashes the content of the edited scripts; ``make stage-keys`` lists them.
 
+Release 1.1 laid out again
+--------------------------
+
+Release 1.1 was laid out again from mended RTL: ``BLOCK_CYCLES`` counts to
+the first cycle of the done phase, and the cfg slave takes an access only at
+an edge where its valids are still 1. The tree and routing repairs keep the
+cell bar, and the clock check judges every scheduled sink. The chain input
+ECO traces the select logic that it patches, holds the patch's own paths to
++10 ps and gives released loads over the slew limit a buffer of their own.
+The recorded run, ``make NUM_THREADS=12 signoff`` from the tree stage on a
+clean clone of c1df226 (its earlier stages from the first run of the same
+sources), ended ``SIGNOFF PASS amxeq_slice_eco: 29 passed``. The release run
+at 578901b in the same clone ended ``SIGNOFF PASS amxeq_slice_eco: 30
+passed`` with the lock and record checks. Every own script passed but the
+clock check, which finds the coefficient SRAM 15.8 ps ahead of plan at SS
+and 15.6 ps at FF (``signoff/pending``). Both runs are in
+``runs/release_1_1_mended.rst``. Release 1.0 (b20f1cc) and the signed
+databases of releases 1.2 and 1.3 carry the two RTL faults.
+
 Release 1.2, the 150 GS/s grade
 -------------------------------
 

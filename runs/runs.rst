@@ -432,3 +432,30 @@ macros' typical-only views and is an estimate.
      - 
      - 
      - :doc:`release_1_4`
+   * - release 1.1 mended, first run (r11a), ``make NUM_THREADS=12 signoff`` on a clean clone of d9efc69; the chain input ECO stopped on the new select logic and on its +10 ps gate (mended at 91a0e26 and f7193e2); sign-off then failed on 16 scan-enable pins over the slew limit at FF, and the clock check on the earliest SRAM (16.0 ps off plan at SS)
+     - GDS, whole signoff
+     - +9.7
+     - 0
+     - +10.0 ps (FF)
+     - none
+     - 0, 0 router violations
+     - 47,933 cells, 6,374
+     - :doc:`release_1_1_mended`
+   * - release 1.1 mended, second run (r11b) from the tree stage at c1df226, recorded, then ``SIGNOFF_FLAGS=--release`` at 578901b: ``SIGNOFF PASS amxeq_slice_eco: 30 passed``; the clock check misses the coefficient SRAM by 0.8 ps at SS and 0.6 ps at FF (15.8 and 15.6 ps against 15)
+     - GDS, whole signoff, release
+     - +17.0
+     - 0
+     - +10.8 ps (TT)
+     - none
+     - 0, 0 router violations
+     - 47,933 cells, 6,374
+     - :doc:`release_1_1_mended`
+   * - CI on a clean clone of c1df226 (``env -i``, empty HOME, low priority beside a build): 8 passed, 0 failed in 23 min 34 s
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_1_mended`

@@ -1,0 +1,197 @@
+Release 1.1 laid out again with the mends
+=========================================
+
+Release 1.1 is laid out again from the mended RTL. Two faults lost or
+corrupted data when the slice was driven as the interface specification and
+the integration notes say, and two weaknesses of the flow and its checks made
+a stated constraint weaker than claimed:
+
+- ``BLOCK_CYCLES`` counted from a cycle after the accumulate-start window and
+  stopped a cycle before the done phase, so a chain started at
+  ``BLOCK_CYCLES`` lost its first two words. It now counts from the cycle in
+  which the window is on ``win_data`` to the first cycle of the done phase
+  (24,588 at ``TAPS`` 6, against 24,586 before).
+- The cfg slave took an access at the edge after its readies rose whether or
+  not the valids were still 1, so a write cut by a cfg reset before its
+  handshake took effect. ``ACCEPT`` now goes to ``EXEC`` only at an edge with
+  the valids still 1, and back to ``IDLE`` otherwise.
+- ``flow/cts.tcl`` and ``flow/route.tcl`` lifted the whole cell bar with SLVT,
+  so their repairs could choose SLVT clock gates. They now lift SLVT alone.
+  ``scripts/check_cells.tcl`` counts every barred cell beyond the RTL's own
+  clock gates.
+- ``scripts/check_clocks.tcl`` held only each scheduled group's mean to the
+  plan. It now holds the earliest and the latest sink.
+
+The testbench gained the chain at exactly ``BLOCK_CYCLES`` (and a cycle
+earlier) and accesses cut by a cfg reset before their handshake, and
+``make ci-mend`` shows both failing on the faulty RTL
+(``tests/cases/faults_31.patch``).
+
+Releases 1.2 and 1.3 are built from the same RTL and scripts. They were not
+rebuilt, and their signed databases carry both faults.
+
+First run (r11a)
+----------------
+
+``make NUM_THREADS=12 signoff`` on a clean clone of d9efc69 with an empty
+build folder. Release 1.0's flow ran to its ECO database in 64 minutes.
+
+The chain input ECO then stopped twice, and was mended in the same clone:
+
+- It expected the select logic between ``chain_in_valid`` and the addend
+  registers to be one AOI211 behind an inverter. Synthesis of the mended RTL
+  maps it as a NAND2 and an AO21 that the early-word flag shares. The ECO
+  now traces that cone: a gate that also reaches other registers gets a copy
+  with the valid input tied high, and a gate that reaches only the addend
+  registers is rewired in place (2 gates copied, 30 rewired).
+- It stopped below +10 ps of setup at SS anywhere in the block, and the
+  release 1.0 database already read +9.5 ps on lane 3's accumulate path,
+  which the patch does not touch and may not resize. The gate now holds the
+  patch's own paths (through its cells, into the addend registers, from the
+  chain inputs) to +10 ps (they read +75.6 ps) and the block to the limit.
+
+Sign-off of that database (``make signoff`` at f7193e2, stages reused)::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/FF: 16 pins over; worst clone14854/A 0.3377 ns (at most 0.32),
+                u_loopback.u_wr_ptr_sync.q[3]$_DFF_P_/SE 0.3372 ns (at most 0.32)
+   SIGNOFF FAIL amxeq_slice_eco (not signed off): 28 passed; failed: electrical
+
+and the clock check, with its per-sink rule::
+
+   MISS func ss     offset sram_early against plan   earliest -66.0, latest -54.5, mean -62.3 ps, plan -50.0 (limit 15.0 ps)
+
+The 16 pins are the scan-enable loads of the loopback and monitor
+synchronizers and FIFO words on one net, driven by a BUFx24 that also feeds
+three large buffers. The ECO may not resize a released driver, so it now
+reads the pins over the slew limit before its edits and moves them to a
+BUFx12f of their own. On this database that passed sign-off's electrical,
+frozen, equivalence and structure checks.
+
+The SRAM group was built 10.6 ps short of its target at the tree stage: the
+branch hangs on a tree net, and one more delay buffer ahead of it overshot
+further than the gap. The lanes ended 4.6 to 6.6 ps over their target with
+the size of their last delay buffer alone, and routed their latest sinks
+read +45.0 ps against +30 planned, at the edge of the 15 ps.
+
+- ``flow/skew_apply.tcl`` now sizes the SRAM branch buffer, then its channel
+  drivers, to bring the macros' mean nearest the target. Sizing each macro's
+  own tap down did not delay it on this placement, and was dropped.
+- ``tune_delays`` (``flow/clock_query.tcl``) also sizes the buffer before a
+  group's last delay buffer.
+
+On the same placement the tree stage then built ``sram_early`` at -51.5 ps
+against -50 at SS, and the lanes at +29.7 to +31.7 ps against +30.
+
+Second run (r11b), recorded and released
+----------------------------------------
+
+``make NUM_THREADS=12 signoff`` on a clean clone of c1df226, with the first
+run's synthesis, floorplan, power grid and placement copied in (their stage
+keys were unchanged), from the tree stage on. At the tree stage the SRAM
+branch took a BUFx10 (mean 219.1 ps against a target of 220.1 ps), and the
+lanes landed within 0.7 ps of theirs. The release 1.0 ECO found one setup
+endpoint and 43 hold endpoints (4 hold buffers). The chain input ECO found
+no pin over the slew limit, copied 2 gates and rewired 30, added 126 cells
+with buffering and routed 196 nets again with 0 violations. Its own gate read
+setup +17.0 ps in the block and +65.7 ps on the patch's paths, hold +10.9 ps.
+
+The recorded run ended ``SIGNOFF PASS amxeq_slice_eco: 29 passed`` and wrote
+17 figures (commit 578901b). The release run,
+``make NUM_THREADS=12 signoff SIGNOFF_FLAGS=--release`` in the same clone at
+578901b, found every stage's inputs unchanged and ended::
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS amxeq_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The FF power and IR run, the cell, scan-shift, floorplan, pin, four-state,
+view and lane checks passed. ``scripts/check_clocks.tcl`` failed on one item
+in each mode and corner::
+
+   MISS func ss     offset sram_early against plan   earliest -65.8, latest -46.8, mean -52.4 ps, plan -50.0 (limit 15.0 ps)
+   MISS func ff     offset sram_early against plan   earliest -55.6, latest -43.0, mean -47.6 ps, plan -40.0 (limit 15.0 ps)
+
+The earliest macro is the coefficient SRAM ``u_coef.u_sets.u_macro``, which
+stands alone in the north-west corner on a channel driver of its own. The
+placement estimate at the tree stage put all 17 macros within 9 ps (214.7
+to 223.8 ps against 220.1 ps), so a step that delayed each macro more than
+8 ps ahead of its target inserted nothing there (tried on this placement
+and taken out again). The routed lead of that macro needs a trim on routed
+parasitics, which the chain input ECO may not make (the tree is frozen
+against release 1.0) and release 1.0's ECO does not yet do. The miss stands
+in ``signoff/pending``.
+
+Figures
+-------
+
+.. list-table:: Release 1.1's mended layout against its first layout (signoff and own scripts)
+   :header-rows: 1
+
+   * - Figure
+     - Mended layout (release run)
+     - First layout
+   * - ``func`` setup SS / TT / FF
+     - +17.0 / +126.6 / +178.3 ps
+     - +18.8 / +120.7 / +168.8 ps
+   * - ``func`` and ``shift`` hold SS / TT / FF
+     - +13.1 / +10.8 / +10.9 ps
+     - +26.5 / +18.5 / +10.0 ps
+   * - ``shift`` setup SS / TT / FF
+     - +5,810 / +6,076 / +6,218 ps
+     - +5,776 / +6,042 / +6,195 ps
+   * - ``BLOCK_CYCLES`` on the bench
+     - 24,588
+     - 24,586
+   * - frozen against the run's own release 1.0 database
+     - 126 cells added, 0 removed, resized or moved, 208 nets rerouted
+     - 136 cells added, 224 nets rerouted
+   * - skew SS / FF, insertion SS / FF
+     - 61.6 / 60.6 ps, 319.0 / 228.3 ps
+     - 51.7 / 53.4 ps, 321.4 / 219.2 ps
+   * - every scheduled sink against plan, SS / FF
+     - accumulator lanes within 9.8 / 8.5 ps; SRAMs 15.8 / 15.6 ps (miss)
+     - group means within 5.7 / 4.5 ps (sinks not judged)
+   * - hold buffers, SLVT, utilization
+     - 4.03%, 6.04%, 54.06%
+     - 3.95%, 5.23%, 54.01%
+   * - barred cells beyond the RTL's clock gates
+     - 0 (34 gates, all ``ICGx1_ASAP7_75t_R``)
+     - not counted
+   * - standard-cell power SS / FF
+     - 20.93 / 32.89 mW
+     - 20.76 / 32.65 mW
+   * - IR drop SS / FF (estimates)
+     - 2.14% (13.5 mV) / 1.80% (13.9 mV)
+     - 1.91% (12.0 mV) / 1.59% (12.3 mV)
+   * - lane chain input requirement, west clock-to-output (SS)
+     - 257.7 ps, 182.2 ps
+     - 259.5 ps, 201.8 ps
+   * - lane chain setup SS / hold FF
+     - +420.1 / +33.8 ps
+     - +420.6 / +39.4 ps
+   * - placed cells, cell area, wire
+     - 47,933, 6,374.3 um2, 394,367 um
+     - 47,528, 6,351.2 um2, 388,094 um
+   * - DRC, router violations, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+
+The worst setup path at SS is ``active[67]`` into an FIR product register
+(+17.0 ps), and the worst hold path ``u_lms.g_lane[1].u_lane.product[1]``
+into ``gradients[309]`` (+13.1 ps at SS, +10.8 ps at TT). The three worst
+paths of every mode, corner and check are in ``runs/worst_paths.txt`` and the
+layout is ``runs/layout.png``. The standard-cell power is sign-off's power
+less the macros' on the whole workload; TT was not rerun.
+
+What was not run
+----------------
+
+- Releases 1.2 and 1.3 were not rebuilt, and their databases were not
+  checked for barred cells.
+- The gate-level simulation of the new bench checks ran inside sign-off's
+  gatesim (24 of 24 items on the synthesized and final netlists); no other
+  netlist simulation of them was made.
+- The routing stage ran at 12 threads in both runs. No second build of this
+  commit was made to compare its GDS.
