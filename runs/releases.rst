@@ -14,7 +14,7 @@ Status before release 1.3
 Releases 1.0 and 1.1
 --------------------
 
-Release 1.0 is commit b20f1cc. Its run, ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone with an empty build folder, took 1 h 54 min and ended ``SIGNOFF PASS amxeq_slice: 28 passed``, with every own script passing. ``make signoff RELEASE=1.0`` signs off the release 1.0 database with ``signoff/amxeq_slice.toml`` at any later commit, since the release 1.0 RTL and flow scripts stay as they are.
+Release 1.0 is commit b20f1cc. Its run, ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone with an empty build folder, took 1 h 54 min and ended ``SIGNOFF PASS amxeq_slice: 28 passed``, with every own script passing. ``make signoff RELEASE=1.0`` signs off the base database with ``signoff/amxeq_slice.toml``. Up to release 1.1's mended layout that was release 1.0's; from then on the base carries the mended RTL and scripts, and release 1.0 is rebuilt at b20f1cc.
 
 Every stage up to the clock tree came out byte for byte as in clean build 4. The multi-threaded detailed router does not repeat exactly, so the routed wires, setup (+0.7 ps at SS) and the views' arcs (up to 0.08 ps) moved slightly, inside the record's bars (``runs/release_1_0.rst``).
 
