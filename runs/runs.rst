@@ -459,3 +459,12 @@ macros' typical-only views and is an estimate.
      - 
      - 
      - :doc:`release_1_1_mended`
+   * - CI on a clean clone of c2855ea (``env -i``, empty HOME, low priority beside a build): 8 passed, 0 failed in 24 min 41 s
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_1_mended`
