@@ -195,3 +195,24 @@ What was not run
   netlist simulation of them was made.
 - The routing stage ran at 12 threads in both runs. No second build of this
   commit was made to compare its GDS.
+
+Trial of a routed SRAM trim (not kept)
+--------------------------------------
+
+We tried the next step on the second run's routed database, in its clone
+with ``flow/eco.tcl`` changed and not committed. Release 1.0's ECO read each
+SRAM clock on the routed parasitics, against the mean of the unscheduled
+``core_clk`` sinks, and put SLVT delay buffers (BUFx4, taken as 18 ps each
+at SS) ahead of every macro more than 9 ps ahead of plan. It found only the
+coefficient SRAM (-65.5 ps against -50) and gave it one buffer. The run went
+on through the chain input ECO to sign-off, which passed (29 checks, setup
++17.2 ps, hold +10.9 ps), but the clock check read::
+
+   MISS func ss     offset sram_early against plan   earliest -56.3, latest -27.4, mean -50.3 ps, plan -50.0 (limit 15.0 ps)
+   ok   func ff     offset sram_early against plan   earliest -52.9, latest -33.8, mean -46.4 ps, plan -40.0 (limit 15.0 ps)
+
+One BUFx4 driving the macro's clock pin added about 38 ps at SS, twice the
+figure taken, and moved the coefficient SRAM 22.6 ps late. The step needs
+the buffer sized on a measured latency, as ``tune_delays`` does at the tree
+stage, with the new nets estimated or routed before each measurement. It was
+not kept, and the signed database is the second run's.
