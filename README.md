@@ -100,7 +100,7 @@ Closed:
 Open:
 
 - release 1.1's coefficient SRAM (`u_coef.u_sets`, alone in its channel at the die's north-west corner) is clocked 15.8 ps ahead of plan at SS (-65.8 against -50 ps) and 15.6 ps at FF (-55.6 against -40 ps), against 15 ps for every sink; the group's mean lies 2.4 ps from plan at SS and its latest macro at -46.8 ps. The tree stage sizes the SRAM branch on the placement estimate, which put all 17 macros within 9 ps of each other, so the coefficient SRAM's routed lead was not visible there; a routed trim in release 1.0's ECO is the next step, with its delay sized on a measured latency: one fixed BUFx4 ahead of that macro added about 38 ps and left it 22.6 ps late in a trial (`runs/release_1_1_mended.rst`, `signoff/pending`)
-- releases 1.2 and 1.3 carry both RTL faults and were built with repairs that could choose barred cells; releases 1.4 and later wait for release 1.1's mended layout to land
+- releases 1.2 and 1.3 carry both RTL faults and were built with repairs that could choose barred cells; release 1.4 now builds on the mended RTL and scripts, so every one of its stage keys changed and its trials predate them
 - release 1.4: the recorded and release runs, the comparison of the two at the GDS layers, the tree-stage clock check with its leaf table on a full build, and the metal-only trial on a database with the kept nets are still to come; the tree stage's latest changes (clock cells held out of timing repair, enable-check delays, late-group swaps one at a time) have run only in trial t3; the plan, its review (rows V1 to V5) and the trials are in `doc/spec.rst`, `doc/design_review.rst` and `runs/release_1_4.rst`
 - release 1.4's ECO on build C's database reads setup +9.0 ps at SS (goal +10 ps) and hold +14.0 ps at FF (trial d5); the release ECO's port-capture step rounds its delay up past the room it measures (review row V5)
 - release 1.4's spares are 2.18% of the placed cells against about 1.5%, since twice release 1.5's 69 gates must lie beside the tapped registers
