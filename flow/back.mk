@@ -40,7 +40,7 @@ ECO_FINAL = $(BUILD_DIR)/eco_final/amxeq_slice
 ECO_VIEW_INPUTS = $(ECO_FINAL).odb $(ECO_FINAL)_ss.spef $(ECO_FINAL)_ff.spef $(SDC) flow/one_corner.tcl flow/views.tcl
 
 eco: final
-	$(call stage,eco,$(BUILD_DIR)/eco/eco.odb,$(FINAL).odb $(FINAL)_ss.spef $(SETUP) flow/eco.tcl flow/clock_query.tcl $(call grade_step,eco),,\
+	$(call stage,eco,$(BUILD_DIR)/eco/eco.odb,$(FINAL).odb $(FINAL)_ss.spef $(SETUP) flow/eco.tcl flow/clock_query.tcl flow/skew_schedule.csv $(call grade_step,eco),,\
 		$(OPENROAD) -log $(BUILD_DIR)/eco/eco.log flow/eco.tcl > /dev/null)
 	$(call stage,eco_final,$(ECO_FINAL).odb,$(BUILD_DIR)/eco/eco.odb $(SETUP) flow/final.tcl,,\
 		FINAL_INPUT=eco/eco.odb FINAL_NAME=eco_final $(OPENROAD) -log $(BUILD_DIR)/eco_final/final.log flow/final.tcl > /dev/null)

@@ -166,6 +166,136 @@ if {$delayed > 0} {
     global_route -start_incremental
 } 
 
+# SRAM CLOCKS
+# The tree stage sizes the early SRAM branch on the placement estimate, which can miss one macro's
+# routed arrival. Every sink must lie within 15 ps of plan at SS and FF, the group's mean alone is
+# not enough. A macro more than 9 ps ahead of plan at either corner has the buffers that drive it
+# alone, up to the first net with other loads, swapped to slower thresholds of the same master.
+# Those share footprint and pins, so the routed wires stand and no net is routed again. Each mix
+# of thresholds is timed on the routed parasitics at both corners, and the one whose worse corner
+# lies nearest plan is kept. A delay buffer ahead of the macro pin was tried in place of this and
+# added twice the delay that its estimate gave.
+set schedule [read_schedule flow/skew_schedule.csv]
+set sram_row [schedule_row $schedule sram_early]
+set sram_plan [dict create ss [dict get $sram_row ss_ps] ff [dict get $sram_row ff_ps]]
+set scheduled [dict create]
+foreach row $schedule {
+    foreach iterm [query_sinks [dict get $row sinks]] {
+        dict set scheduled [iterm_name $iterm] 1
+    }
+}
+set reference_pins {}
+foreach iterm [tree_sinks [clock_port_net core_clk]] {
+    if {![dict exists $scheduled [iterm_name $iterm]]} {
+        lappend reference_pins [iterm_name $iterm]
+    }
+}
+set reference [dict create]
+foreach corner {ss ff} {
+    dict set reference $corner [mean [lmap pin $reference_pins {clock_arrival $pin $corner}]]
+}
+puts [format "SRAM clocks: reference %.1f ps at SS, %.1f ps at FF over %d unscheduled core_clk sinks" \
+    [dict get $reference ss] [dict get $reference ff] [llength $reference_pins]]
+
+# Offsets of one sink against the reference, and the larger distance from plan of the two corners.
+proc sram_offsets {pin} {
+    global reference
+    return [lmap corner {ss ff} {expr {[clock_arrival $pin $corner] - [dict get $reference $corner]}}]
+}
+proc plan_distance {offsets} {
+    global sram_plan
+    lassign $offsets ss ff
+    return [expr {max(abs($ss - [dict get $sram_plan ss]), abs($ff - [dict get $sram_plan ff]))}]
+}
+
+# Buffers whose output net has one load, walked back from the macro's clock pin.
+proc private_buffers {iterm} {
+    set buffers {}
+    while {[llength $buffers] < 3} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend buffers $inst
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            break
+        }
+    }
+    return $buffers
+}
+
+# The master itself and its slower thresholds: SLVT, then LVT, then RVT.
+proc slower_masters {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem vt]} {
+        return [list $name]
+    }
+    set masters {}
+    foreach flavour [lrange {SL L R} [lsearch {SL L R} $vt] end] {
+        if {[[ord::get_db] findMaster $stem$flavour] ne "NULL"} {
+            lappend masters $stem$flavour
+        }
+    }
+    return $masters
+}
+
+# Every mix of the buffers' masters.
+proc master_mixes {buffers} {
+    set mixes {{}}
+    foreach inst $buffers {
+        set next {}
+        foreach mix $mixes {
+            foreach master [slower_masters $inst] {
+                lappend next [concat $mix [list $master]]
+            }
+        }
+        set mixes $next
+    }
+    return $mixes
+}
+
+set swapped 0
+foreach iterm [query_sinks [dict get $sram_row sinks]] {
+    set pin [iterm_name $iterm]
+    set offsets [sram_offsets $pin]
+    lassign $offsets ss ff
+    if {$ss - [dict get $sram_plan ss] >= -9 && $ff - [dict get $sram_plan ff] >= -9} {
+        continue
+    }
+    set buffers [private_buffers $iterm]
+    set original [lmap inst $buffers {[$inst getMaster] getName}]
+    set best [list [plan_distance $offsets] $original $offsets]
+    foreach mix [master_mixes $buffers] {
+        foreach inst $buffers master $mix {
+            replace_cell [$inst getName] $master
+        }
+        set trial [sram_offsets $pin]
+        if {[plan_distance $trial] < [lindex $best 0]} {
+            set best [list [plan_distance $trial] $mix $trial]
+        }
+    }
+    lassign $best distance mix trial
+    foreach inst $buffers master $mix {
+        replace_cell [$inst getName] $master
+    }
+    set final [sram_offsets $pin]
+    puts [format "SRAM clock %s: %.1f / %.1f ps at SS / FF against plan %s / %s, now %.1f / %.1f ps" \
+        $pin $ss $ff [dict get $sram_plan ss] [dict get $sram_plan ff] {*}$final]
+    foreach inst $buffers from $original to $mix {
+        puts "    [$inst getName]: $from -> $to"
+        if {$from ne $to} {
+            incr swapped
+        }
+    }
+}
+puts "SRAM clock buffers swapped: $swapped"
+
 # SETUP AND HOLD
 # The last setup misses are fixed by sizing and threshold swaps only, SLVT allowed as in repair,
 # in the functional mode (scan_en 0). Rebuffering on the routed design stopped on a net whose
