@@ -98,7 +98,7 @@ serializer and the neighbouring slices to the slices' mean arrival, not to
 their clock pins.
 
 Neither this note nor the interface specification gave a skew between
-neighbouring slices. We propose that the lane tree deliver ``core_clk`` to
+neighbouring slices. This note proposes that the lane tree deliver ``core_clk`` to
 two abutted slices within 30 ps of each other at both corners. The lane
 composition below uses this figure. It is a proposal for the lane owner,
 and it holds only once the lane owner confirms it.

@@ -132,8 +132,8 @@ and its drivers on the placement estimate, which put all 17 macros within
 Setup gained at SS
 ------------------
 
-We split the paths around each group by where they start and end, and take
-the worst setup slack of each kind. The column "offset out" is the same
+The paths around each group are split by where they start and end, and the
+table takes the worst setup slack of each kind. The column "offset out" is the same
 slack with the group's as-routed mean offset taken off its sinks. A path
 into the group loses the offset from its capture clock, a path out of the
 group gets it back on its launch clock, and a path inside the group keeps its

@@ -154,7 +154,7 @@ cycle, so the accumulator loop is one cycle long.
 The row register is the hazard. With the sample taken from ``x`` in the MAC
 cycle itself, the last MAC of row ``n`` would read ``x`` one cycle after row
 ``n+1`` has landed, because row ``n+1`` must land then to keep a row at
-``2*TAPS`` cycles. We therefore select each lane's sample one cycle ahead into
+``2*TAPS`` cycles. Each lane's sample is therefore selected one cycle ahead into
 a per-lane sample register that is aligned with the lane's error. The cycle
 plan below counts edges from the edge at which row ``n`` lands, at ``TAPS``
 5.
@@ -270,8 +270,8 @@ Setup is met at SS (0.63 V, 100 C), and hold at SS and at FF (0.77 V, 0 C).
 
 The SRAMs come with a typical view only. The library's cells have about
 1.35 times their typical delay at SS and 0.77 times at FF, so the SDC derates
-the SRAM instances by 1.35 late at SS and 0.77 early at FF. We keep the 50 ps
-setup and hold checks at all corners. Figures that rest on the SRAM timing
+the SRAM instances by 1.35 late at SS and 0.77 early at FF. The 50 ps
+setup and hold checks are kept at all corners. Figures that rest on the SRAM timing
 are estimates.
 
 .. list-table:: SRAM timing (estimates)
@@ -389,7 +389,7 @@ The FIR, the window stage and the chain are not gated. A gate's test enable
 is ``scan_en``, and its enable is ORed with the domain's synchronized reset,
 so that gated registers are reset too.
 
-Scan is inserted after synthesis by our own script. Flops are swapped to
+Scan is inserted after synthesis by the project's own script. Flops are swapped to
 ``SDFHx1_ASAP7_75t_R`` and stitched by placement into 8 chains, 6 on
 ``core_clk``, 1 on ``cfg_clk`` and 1 on ``mon_clk``. No chain mixes clocks and
 none ends on the first stage of a synchronizer. ``SDFHx1`` has only a QN
@@ -398,7 +398,7 @@ output, so each stage inverts, and the scan shift simulation allows for it.
 Skew schedule
 -------------
 
-We do not expect the SRAM read and the MAC paths to close on a balanced
+The SRAM read and the MAC paths are not expected to close on a balanced
 tree, so two groups of sinks get planned offsets. All other sinks stay
 balanced within 80 ps.
 
@@ -437,7 +437,11 @@ applies. The SRAM clock pins are taken off the tree before clock tree
 synthesis and hung on an earlier tap after it, and the accumulator branches
 get delay buffers after their clock gates. A second script reads the
 as-routed offsets at each corner, all of which must lie within 15 ps of
-plan.
+plan. The tree stage sizes the SRAM branch on the placement estimate, so the
+routed ECO reads each macro again: one more than 9 ps ahead of plan at SS or
+FF gets slower thresholds on the buffers that drive it alone. Thresholds of
+one master share footprint and pins, so no wire moves, and the mix kept is
+the one whose worse corner lies nearest plan.
 
 Floorplan
 ---------
@@ -674,7 +678,7 @@ the one synthesized at 914.3 ps, cell for cell (39,211 standard cells,
 5,142.7 um2, 17 macros), so the starting utilization is release 1.1's,
 (5,142.7 + 15,600.9) / 38,214.8 = 54.28%, within half a point of 54%.
 
-We read where the time goes on the first placement at 853.3 ps with the
+Where the time goes was read on the first placement at 853.3 ps with the
 release scripts (``scripts/path_classes.tcl``, SS, func, ideal clocks, scan
 flip-flops, clock gates, OCV and uncertainty). The worst setup slack was
 -118.3 ps, with 1,056 endpoints under +10 ps.

@@ -3,7 +3,7 @@ Flow timing against sign-off
 
 The ECO stage read the chain input path about 12 ps better than ``signoff``
 did on the same routed database, so it repaired too little there (+1.1 ps at
-SS after the ECO). We compared the two on the ECO database of the second
+SS after the ECO). The two were compared on the ECO database of the second
 routed pass (build folder ``r2``), against ``signoff`` run 4 on that database.
 
 Cause

@@ -16,7 +16,7 @@ chains in series, and the late clock of at most 100 ps planned for the
 accumulator branches cannot cover 186 ps. Writing the product as a separate
 17-bit wire gave the same result (-201 ps).
 
-We registered the product. Each lane now has its operand registers, a product
+The product is now registered. Each lane now has its operand registers, a product
 register and the accumulator ring, so the loop holds only the 28-bit add and
 stays one cycle long, and every lane still accumulates once per cycle. The
 block takes one cycle more.

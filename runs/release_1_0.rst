@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is the design of clean build 4, built again from nothing and
-judged with the release bars. We ran
+judged with the release bars. The run was
 ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of
 commit b20f1cc, with a new, empty build folder, pinned to 8 cores. The only
 change since clean build 4 that touches a stage input is the wording of the

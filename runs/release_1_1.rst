@@ -85,7 +85,7 @@ Proofs and tests
 Results
 -------
 
-We ran ``make signoff NUM_THREADS=8`` on a clean clone with a new, empty
+The run was ``make signoff NUM_THREADS=8`` on a clean clone with a new, empty
 build folder, pinned to 8 cores. It rebuilt release 1.0, applied the ECO and
 signed off the ECO database with ``signoff/amxeq_slice_eco.toml``,
 recording its figures in ``runs/signoff.csv``. The clone was taken at

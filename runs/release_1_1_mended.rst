@@ -199,7 +199,7 @@ What was not run
 Trial of a routed SRAM trim (not kept)
 --------------------------------------
 
-We tried the next step on the second run's routed database, in its clone
+The next step was tried on the second run's routed database, in its clone
 with ``flow/eco.tcl`` changed and not committed. Release 1.0's ECO read each
 SRAM clock on the routed parasitics, against the mean of the unscheduled
 ``core_clk`` sinks, and put SLVT delay buffers (BUFx4, taken as 18 ps each

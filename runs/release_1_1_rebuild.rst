@@ -3,8 +3,8 @@ Release 1.1 rebuilt with the release bars
 
 Release 1.1's earlier release-bar run reused the stages of its recorded run.
 After the groundwork for the 150 GS/s grade moved the clock periods and port
-budgets of the release scripts into variables, we built release 1.1 again
-from nothing and judged it with the release bars. We ran
+budgets of the release scripts into variables, release 1.1 was built again
+from nothing and judged with the release bars. The run was
 ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of
 commit 6fbf02c with a new, empty build folder, pinned to 8 cores. The run
 started at 00:24 and ended at 02:38 (2 h 14 min), sharing the machine with a
@@ -81,7 +81,7 @@ still ``win_valid`` into ``active[195]``, and the worst hold path at FF
 Stage outputs
 -------------
 
-We compared each stage's output with the recorded run's (``cmp``):
+Each stage's output was compared with the recorded run's (``cmp``):
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +115,9 @@ cannot be with these scripts. A stage's key is the hash of the content of
 every input file and its settings, and the grade's groundwork edits files
 that release stages read: ``flow/synth.tcl`` (synthesis and the patched-RTL
 synthesis) and ``constraints/clocks_func.tcl``, ``constraints/func.sdc`` and
-``constraints/resets.tcl`` (every stage that reads the constraints). We ran
-``make stage-keys``, which lists each stage's key for the sources at hand
-against the key recorded in a build folder and runs nothing:
+``constraints/resets.tcl`` (every stage that reads the constraints).
+``make stage-keys`` lists each stage's key for the sources at hand against
+the key recorded in a build folder and runs nothing. It gave:
 
 .. list-table::
    :header-rows: 1
