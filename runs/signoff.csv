@@ -45,11 +45,11 @@ amxeq_slice_eco,exceptions,22
 amxeq_slice_eco,hold_slack_ns,0.010779
 amxeq_slice_eco,max_delays_ns,10.9143
 amxeq_slice_eco,period_ns,0.914286
-amxeq_slice_eco,power_mw,144.203
+amxeq_slice_eco,power_mw,144.178
 amxeq_slice_eco,setup_slack_ns,0.016987
 amxeq_slice_eco,synth_cells,38624
 amxeq_slice_eco,timed_endpoints,22438
-amxeq_slice_eco,wire_length_um,394367
+amxeq_slice_eco,wire_length_um,394368
 amxeq_slice_lp,bench_chain_latency_cycles,2
 amxeq_slice_lp,bench_lms_block_cycles,24586
 amxeq_slice_lp,bench_samples_per_cycle,4
