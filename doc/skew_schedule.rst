@@ -14,9 +14,10 @@ each group is planned at both corners from the same cells, and hold at FF is
 judged against the FF value.
 
 Every figure below comes from ``make skew-report`` in release 1.1's release
-run on its mended layout (``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of c1df226 brought to 578901b), on its database after the chain
-input ECO (``chain_final``), one session for each mode and corner, with the
+run on its mended layout (``make signoff SIGNOFF_FLAGS=--release`` at
+9ca5018, in a clean clone of c1df226 whose release 1.0 ECO and later stages
+ran again at f44b022), on its database after the chain input ECO
+(``chain_final``), one session for each mode and corner, with the
 SS and FF parasitics extracted for that database. Rows of ``sram_early``
 rest on the macros' typical-only timing views with the corner derate of the
 SDC and are estimates. The reasons in the group table give the figures that
@@ -85,11 +86,11 @@ reads the same as ``func`` at both corners.
      - Earliest, latest FF
    * - ``sram_early`` (estimate)
      - -50
-     - -52.4
-     - **-65.8**, -46.8
+     - -48.5
+     - -51.5, -46.1
      - -40
-     - -47.6
-     - **-55.6**, -43.0
+     - -46.1
+     - -49.9, -42.6
    * - ``acc_late_g0``
      - +30
      - +35.1
@@ -119,15 +120,18 @@ reads the same as ``func`` at both corners.
      - +4.5
      - -0.2, +8.8
 
-The reference is 255.9 ps at SS and 176.4 ps at FF. Every sink of the four
-accumulator groups lies within 9.8 ps of plan at SS and 8.5 ps at FF. The
-SRAM group's mean lies 2.4 ps from plan at SS and 7.6 ps at FF, but its earliest macro, the
-coefficient SRAM ``u_coef.u_sets.u_macro``, is 15.8 ps ahead of plan at SS
-and 15.6 ps at FF. This is a miss of the 15 ps tolerance, listed in
-``signoff/pending``. The coefficient SRAM stands alone in the north-west
-corner with a channel driver of its own. The tree stage sizes the SRAM branch
-and its drivers on the placement estimate, which put all 17 macros within
-9 ps of each other, so it never saw the routed lead of that one macro.
+The reference is 255.9 ps at SS and 176.4 ps at FF. Every scheduled sink
+lies within 9.8 ps of plan at SS and 9.9 ps at FF (limit 15 ps): the
+accumulator groups within 9.8 and 8.5 ps, the SRAMs within 3.9 and 9.9 ps.
+The tree stage sizes the SRAM branch and its drivers on the placement
+estimate, which put all 17 macros within 9 ps of each other. Routed, the
+coefficient SRAM ``u_coef.u_sets.u_macro``, alone in the north-west corner
+on a channel driver of its own, came 15.5 ps ahead of plan at SS and
+15.3 ps at FF, and six macros 10 to 12.7 ps ahead at FF. Release 1.0's ECO
+therefore reads every macro on the routed parasitics and swaps the
+threshold of the buffers that drive a macro more than 9 ps ahead alone: the
+coefficient SRAM's channel driver to RVT, and the taps of six capture and
+loopback macros to LVT (7 cells, none moved and no net routed again).
 
 Setup gained at SS
 ------------------
@@ -150,13 +154,13 @@ changes, so the figure is good to about 2 ps.
      - Worst path
    * - ``sram_early`` (estimate)
      - SRAM read, gains
-     - +147.8
-     - +95.3
+     - +147.9
+     - +99.4
      - ``u_loopback.g_bank[4]`` ``rd_out[25]`` to ``u_loopback.fresh``
    * - ``sram_early`` (estimate)
      - into the SRAMs, costs
-     - +266.5
-     - +318.9
+     - +266.8
+     - +315.3
      - ``u_capture.g_channel[1].g_bank[0].u_bank.wdata[30]`` to
        ``g_bank[2]`` ``wd_in[30]``
    * - ``acc_late_g0``
@@ -240,9 +244,9 @@ The offsets are small at FF, so the hold they cost is small too.
      - Inside the group
      - Out of the group, as routed / offset out
    * - ``sram_early`` (estimate)
-     - +14.1 / -33.6 (gains)
+     - +13.4 / -32.6 (gains)
      - no path
-     - +64.7 / +112.3 (costs)
+     - +71.9 / +117.9 (costs)
    * - ``acc_late_g0``
      - +12.3 / +20.0 (costs)
      - +15.7
@@ -262,7 +266,7 @@ The offsets are small at FF, so the hold they cost is small too.
 
 The worst hold path into lanes 0, 1 and 3 ends at a scan input (``SI``), and
 into lane 2 at a ring register's data input from its product register.
-Without the early clock the SRAM inputs would miss hold by 33.6 ps, and with
+Without the early clock the SRAM inputs would miss hold by 32.6 ps, and with
 it no group is below +10.9 ps.
 
 Hold buffers are the cells named ``hold<N>`` by hold repair. The table counts
@@ -338,8 +342,8 @@ Figures around the schedule
      - 228.3 ps (``u_coef.clamped[16]``)
      - 350 ps
    * - largest single offset (SRAM, estimate)
-     - -65.8 ps (``u_coef.u_sets``)
-     - -55.6 ps (``u_coef.u_sets``)
+     - -51.5 ps (``u_capture.g_channel[1].g_bank[1]``)
+     - -49.9 ps (``u_loopback.g_bank[6]``)
      - 100 ps
    * - hold buffers, share of standard-cell area
      - 4.03% (3,524 cells, 256.9 of 6,374.3 um2)

@@ -27,6 +27,10 @@ earlier) and accesses cut by a cfg reset before their handshake, and
 ``make ci-mend`` shows both failing on the faulty RTL
 (``tests/cases/faults_31.patch``).
 
+The handed-off database is the third run's: the second run's layout with
+release 1.0's ECO run again, which now puts every SRAM clock within 15 ps of
+plan by threshold swaps on the routed parasitics.
+
 Releases 1.2 and 1.3 are built from the same RTL and scripts. They were not
 rebuilt, and their signed databases carry both faults.
 
@@ -121,7 +125,112 @@ to 223.8 ps against 220.1 ps), so a step that delayed each macro more than
 and taken out again). The routed lead of that macro needs a trim on routed
 parasitics, which the chain input ECO may not make (the tree is frozen
 against release 1.0) and release 1.0's ECO does not yet do. The miss stands
-in ``signoff/pending``.
+in ``signoff/pending`` until the third run.
+
+Third run: SRAM clocks trimmed in release 1.0's ECO (r11b, handed off)
+---------------------------------------------------------------------
+
+Release 1.0's ECO (``flow/eco.tcl``, section "SRAM CLOCKS", f44b022) now
+reads every macro's clock on the routed parasitics at SS and FF, against the
+mean of the 3,607 unscheduled ``core_clk`` sinks (255.4 ps at SS, 176.1 ps
+at FF). A macro more than 9 ps ahead of plan at either corner has the
+buffers that drive it alone, back to the first net with other loads, tried
+at every slower threshold of their master. Thresholds of one master share
+footprint and pins, so no cell moves and no net is routed again. Each mix is
+timed at both corners and the one whose worse corner lies nearest plan is
+kept. A probe on the second run's routed database, before the step was
+written, timed the coefficient SRAM's clock at each threshold of its two
+private buffers (arrival in ps):
+
+.. list-table:: Coefficient SRAM clock against its two private buffers' thresholds
+   :header-rows: 1
+
+   * - Tap (BUFx12), channel driver (BUFx16f)
+     - Arrival SS / FF
+   * - SLVT, SLVT (as built)
+     - 189.9 / 120.8
+   * - LVT, SLVT
+     - 195.5 / 122.7
+   * - RVT, SLVT
+     - 205.0 / 125.9
+   * - SLVT, LVT
+     - 196.5 / 122.9
+   * - SLVT, RVT
+     - 209.6 / 128.6
+   * - LVT, LVT
+     - 202.0 / 124.6
+   * - RVT, LVT
+     - 211.4 / 127.7
+   * - RVT, RVT
+     - 224.6 / 133.4
+
+A threshold step delays about three times as much at SS as at FF, so the
+largest one overshoots at SS before it reaches plan at FF. The step found
+seven macros (log ``eco/eco.log``):
+
+.. list-table:: SRAM clocks in release 1.0's ECO, offsets against -50 ps (SS) and -40 ps (FF)
+   :header-rows: 1
+
+   * - Macro
+     - Before, SS / FF
+     - After, SS / FF
+     - Swap
+   * - ``u_coef.u_sets``
+     - -65.5 / -55.3
+     - -45.8 / -47.5
+     - channel driver BUFx16f SLVT to RVT
+   * - ``u_capture.g_channel[0].g_bank[1]``
+     - -55.5 / -50.5
+     - -48.4 / -47.8
+     - tap BUFx12 SLVT to LVT
+   * - ``u_capture.g_channel[0].g_bank[3]``
+     - -55.0 / -50.0
+     - -48.0 / -47.4
+     - tap BUFx12 SLVT to LVT
+   * - ``u_loopback.g_bank[1]``
+     - -55.6 / -52.3
+     - -47.9 / -49.3
+     - tap BUFx12 SLVT to LVT
+   * - ``u_loopback.g_bank[2]``
+     - -54.6 / -51.2
+     - -46.8 / -48.1
+     - tap BUFx12 SLVT to LVT
+   * - ``u_loopback.g_bank[5]``
+     - -55.8 / -52.6
+     - -48.1 / -49.5
+     - tap BUFx12 SLVT to LVT
+   * - ``u_loopback.g_bank[6]``
+     - -56.1 / -52.7
+     - -48.4 / -49.8
+     - tap BUFx12 SLVT to LVT
+
+The run was ``make NUM_THREADS=12 signoff`` in the second run's clone,
+brought to f44b022. Every stage before release 1.0's ECO found its inputs
+unchanged. The ECO then found the same setup endpoint and 43 hold endpoints
+(4 hold buffers) and routed 130 nets again with 0 violations, and the chain
+input ECO added 126 cells and routed 196 nets again, with setup +17.0 ps in
+the block and hold +10.9 ps. Sign-off ended ``SIGNOFF PASS amxeq_slice_eco:
+29 passed`` and wrote 17 figures (commit 9ca5018, which also took the clock
+check's row out of ``signoff/pending``). Every own script passed and make
+exited 0. The release run,
+``make NUM_THREADS=12 signoff SIGNOFF_FLAGS=--release`` in the same clone at
+9ca5018, found every stage's inputs unchanged and ended::
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS amxeq_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own script passed again, and make exited 0. The clock check now
+reads::
+
+   ok   func ss     offset sram_early against plan   earliest -51.5, latest -46.1, mean -48.5 ps, plan -50.0 (limit 15.0 ps)
+   ok   func ff     offset sram_early against plan   earliest -49.9, latest -42.6, mean -46.1 ps, plan -40.0 (limit 15.0 ps)
+
+The 17 macros now lie within 5.4 ps of each other at SS and 7.3 ps at FF.
+Setup, hold, skew, insertion, cell counts and area read as in the second
+run; standard-cell power fell by 0.03 mW at SS, in the clock power of the
+seven buffers taken off SLVT.
 
 Figures
 -------
@@ -130,7 +239,7 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Mended layout (release run)
+     - Mended layout (third run's release run, 9ca5018)
      - First layout
    * - ``func`` setup SS / TT / FF
      - +17.0 / +126.6 / +178.3 ps
@@ -151,7 +260,7 @@ Figures
      - 61.6 / 60.6 ps, 319.0 / 228.3 ps
      - 51.7 / 53.4 ps, 321.4 / 219.2 ps
    * - every scheduled sink against plan, SS / FF
-     - accumulator lanes within 9.8 / 8.5 ps; SRAMs 15.8 / 15.6 ps (miss)
+     - within 9.8 / 9.9 ps (lanes 9.8 / 8.5, SRAMs 3.9 / 9.9)
      - group means within 5.7 / 4.5 ps (sinks not judged)
    * - hold buffers, SLVT, utilization
      - 4.03%, 6.04%, 54.06%
@@ -160,7 +269,7 @@ Figures
      - 0 (34 gates, all ``ICGx1_ASAP7_75t_R``)
      - not counted
    * - standard-cell power SS / FF
-     - 20.93 / 32.89 mW
+     - 20.90 / 32.86 mW
      - 20.76 / 32.65 mW
    * - IR drop SS / FF (estimates)
      - 2.14% (13.5 mV) / 1.80% (13.9 mV)
@@ -172,7 +281,7 @@ Figures
      - +420.1 / +33.8 ps
      - +420.6 / +39.4 ps
    * - placed cells, cell area, wire
-     - 47,933, 6,374.3 um2, 394,367 um
+     - 47,933, 6,374.3 um2, 394,368 um
      - 47,528, 6,351.2 um2, 388,094 um
    * - DRC, router violations, LVS
      - 0, 0, clean
@@ -193,8 +302,11 @@ What was not run
 - The gate-level simulation of the new bench checks ran inside sign-off's
   gatesim (24 of 24 items on the synthesized and final netlists); no other
   netlist simulation of them was made.
-- The routing stage ran at 12 threads in both runs. No second build of this
+- The routing stage ran at 12 threads in every run. No second build of this
   commit was made to compare its GDS.
+- The third run redid release 1.0's ECO and every later stage in the second
+  run's clone; the stages before it (synthesis to routing) are the second
+  run's, built from the same sources.
 
 Trial of a routed SRAM trim (not kept)
 --------------------------------------
