@@ -231,8 +231,8 @@ skew and 27.4 ps of uncertainty, 320 + 320 ps leave 216.9 ps of the
 ``chain_out`` is valid 182.2 ps after its mean arrival, 137.8 ps inside the
 east slice's 320 ps input budget, and the east slice's ``chain_in`` needs its
 data 257.7 ps before its next mean edge, 62.3 ps inside the west slice's
-output budget (``make signoff SIGNOFF_FLAGS=--release`` at 578901b). The lane can therefore budget the two sides of the abutment
-separately.
+output budget (``make signoff SIGNOFF_FLAGS=--release`` at 9ca5018). The
+lane can therefore budget the two sides of the abutment separately.
 
 In release 1.0 the chain input needed 518.3 ps, 198.3 ps more than the
 output budget leaves, because ``chain_in_valid`` chose the addend through
@@ -358,15 +358,16 @@ Macro power is assumed, not measured: 6 mW per ``fakeram_256x128``, 2.5 mW
 per ``fakeram7_256x32`` and 3 mW for the ``fakeram7_64x256``, 71 mW in total at
 all corners. Sign-off adds this to the 52.3 mW that the macros' typical
 Liberty views give, so it counts 123.3 mW for the macros. The logic adds its
-power at the activity of the workload run. The slice draws 143.9 mW at SS
-(about 228 mA per rail at 0.63 V) and 155.7 mW at FF.
+power at the activity of the workload run. In release 1.1's mended layout
+the slice draws 144.2 mW at SS (about 229 mA per rail at 0.63 V) and
+156.1 mW at FF (release run at 9ca5018 and its FF drop run).
 
 The slice's static drop is held to 3% of the supply per rail, measured from
 its M9 supply pins. The sign-off sources stand on every M9 strap at a
 43.2 um pitch along it (``VDD`` at y = 10.8 + 43.2k um, ``VSS`` at
 y = 32.4 + 43.2k um), so the lane grid must place a via onto each strap at
-that pitch or closer. The drop in the lane grid itself adds to ours and
-needs its own share of the chip's budget.
+that pitch or closer. The drop in the lane grid itself adds to the slice's
+own and needs its own share of the chip's budget.
 
 .. list-table::
    :header-rows: 1
@@ -377,18 +378,19 @@ needs its own share of the chip's budget.
      - Left for the lane grid
      - Source
    * - SS
-     - 1.91% (12.0 mV)
+     - 2.14% (13.5 mV)
      - 3%
-     - 1.09%
+     - 0.86%
      - sign-off run, estimate
    * - FF
-     - 1.59% (12.3 mV)
+     - 1.80% (13.9 mV)
      - 3%
-     - 1.41%
+     - 1.20%
      - FF drop run, estimate
 
-Both figures are for ``VDD``, the worse rail (``VSS`` drops 1.58% at SS and
-1.16% at FF). They rest on the assumed macro power, so they are estimates.
+Both figures are for ``VDD``, the worse rail, whose worst point is the
+register tree's root buffer ``clkbuf_0_core_clk_regs`` (``VSS`` drops 1.57% at
+SS and 1.12% at FF). They rest on the assumed macro power, so they are estimates.
 
 The 150 GS/s grade assumes the macro power scaled with the clock, 6.43 mW per
 ``fakeram_256x128``, 2.68 mW per ``fakeram7_256x32`` and 3.21 mW for the
@@ -419,15 +421,16 @@ and supply pins as release 1.1.
      - 1.39%
      - FF drop run, estimate
 
-At the grade the lane grid keeps 0.95% of the supply at SS, against 1.09%
-beside release 1.1.
+At the grade the lane grid keeps 0.95% of the supply at SS, against 0.86%
+beside release 1.1's mended layout (1.09% beside its first layout).
 
 Release 1.3 has release 1.1's macro power, die, supply pins and sign-off
 sources, with less standard-cell power. In its recorded run (``make
 RELEASE=1.3 signoff``, commit 6e6b9dc) the slice draws 142.1 mW at SS (about
 226 mA per rail at 0.63 V), 145.4 mW at TT and 152.6 mW at FF, of which the
-standard cells take 18.83, 22.17 and 29.34 mW (release 1.1: 20.76, 24.47 and
-32.65 mW) and the SRAMs 123.27 mW, assumed. Every figure is an estimate.
+standard cells take 18.83, 22.17 and 29.34 mW (release 1.1's first layout:
+20.76, 24.47 and 32.65 mW; its mended layout 20.90 mW at SS and 32.86 mW at
+FF) and the SRAMs 123.27 mW, assumed. Every figure is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -451,10 +454,12 @@ standard cells take 18.83, 22.17 and 29.34 mW (release 1.1: 20.76, 24.47 and
      - 1.44%
      - FF drop run, estimate
 
-The drop at SS is 0.10 points above release 1.1's although the slice draws
-less; its worst point on ``VDD`` is at an SRAM tap (``sram_tap0_3_5``). Why
-it rose was not looked into. The lane grid keeps 0.99% of the supply beside
-release 1.3, against 1.09% beside release 1.1.
+The drop at SS is 0.10 points above that of release 1.1's first layout
+(1.91%) although the slice draws less; its worst point on ``VDD`` is at an
+SRAM tap (``sram_tap0_3_5``). Why it rose was not looked into. Release 1.1's
+mended layout drops 2.14%, at the register tree's root buffer. The lane grid
+keeps 0.99% of the supply beside release 1.3, against 0.86% beside release
+1.1's mended layout.
 
 Release 1.3's hand-off views are built and checked like release 1.1's
 (``make RELEASE=1.3 handoff-views``, ``scripts/check_views.tcl`` passed in

@@ -124,11 +124,32 @@ to 223.8 ps against 220.1 ps), so a step that delayed each macro more than
 8 ps ahead of its target inserted nothing there (tried on this placement
 and taken out again). The routed lead of that macro needs a trim on routed
 parasitics, which the chain input ECO may not make (the tree is frozen
-against release 1.0) and release 1.0's ECO does not yet do. The miss stands
-in ``signoff/pending`` until the third run.
+against release 1.0) and release 1.0's ECO did not make then. The miss
+stood in ``signoff/pending`` until the third run.
+
+Trial of a routed SRAM trim (not kept)
+--------------------------------------
+
+A delay buffer was tried first on the second run's routed database, in its clone
+with ``flow/eco.tcl`` changed and not committed. Release 1.0's ECO read each
+SRAM clock on the routed parasitics, against the mean of the unscheduled
+``core_clk`` sinks, and put SLVT delay buffers (BUFx4, taken as 18 ps each
+at SS) ahead of every macro more than 9 ps ahead of plan. It found only the
+coefficient SRAM (-65.5 ps against -50) and gave it one buffer. The run went
+on through the chain input ECO to sign-off, which passed (29 checks, setup
++17.2 ps, hold +10.9 ps), but the clock check read::
+
+   MISS func ss     offset sram_early against plan   earliest -56.3, latest -27.4, mean -50.3 ps, plan -50.0 (limit 15.0 ps)
+   ok   func ff     offset sram_early against plan   earliest -52.9, latest -33.8, mean -46.4 ps, plan -40.0 (limit 15.0 ps)
+
+One BUFx4 driving the macro's clock pin added about 38 ps at SS, twice the
+figure taken, and moved the coefficient SRAM 22.6 ps late. It was not
+kept. The third run measures each change on the routed parasitics instead,
+and changes thresholds rather than adding cells, so no new net needs an
+estimate.
 
 Third run: SRAM clocks trimmed in release 1.0's ECO (r11b, handed off)
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 Release 1.0's ECO (``flow/eco.tcl``, section "SRAM CLOCKS", f44b022) now
 reads every macro's clock on the routed parasitics at SS and FF, against the
@@ -263,7 +284,7 @@ Figures
      - within 9.8 / 9.9 ps (lanes 9.8 / 8.5, SRAMs 3.9 / 9.9)
      - group means within 5.7 / 4.5 ps (sinks not judged)
    * - hold buffers, SLVT, utilization
-     - 4.03%, 6.04%, 54.06%
+     - 4.03%, 6.03%, 54.06%
      - 3.95%, 5.23%, 54.01%
    * - barred cells beyond the RTL's clock gates
      - 0 (34 gates, all ``ICGx1_ASAP7_75t_R``)
@@ -307,24 +328,3 @@ What was not run
 - The third run redid release 1.0's ECO and every later stage in the second
   run's clone; the stages before it (synthesis to routing) are the second
   run's, built from the same sources.
-
-Trial of a routed SRAM trim (not kept)
---------------------------------------
-
-The next step was tried on the second run's routed database, in its clone
-with ``flow/eco.tcl`` changed and not committed. Release 1.0's ECO read each
-SRAM clock on the routed parasitics, against the mean of the unscheduled
-``core_clk`` sinks, and put SLVT delay buffers (BUFx4, taken as 18 ps each
-at SS) ahead of every macro more than 9 ps ahead of plan. It found only the
-coefficient SRAM (-65.5 ps against -50) and gave it one buffer. The run went
-on through the chain input ECO to sign-off, which passed (29 checks, setup
-+17.2 ps, hold +10.9 ps), but the clock check read::
-
-   MISS func ss     offset sram_early against plan   earliest -56.3, latest -27.4, mean -50.3 ps, plan -50.0 (limit 15.0 ps)
-   ok   func ff     offset sram_early against plan   earliest -52.9, latest -33.8, mean -46.4 ps, plan -40.0 (limit 15.0 ps)
-
-One BUFx4 driving the macro's clock pin added about 38 ps at SS, twice the
-figure taken, and moved the coefficient SRAM 22.6 ps late. The step needs
-the buffer sized on a measured latency, as ``tune_delays`` does at the tree
-stage, with the new nets estimated or routed before each measurement. It was
-not kept, and the signed database is the second run's.

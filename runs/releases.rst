@@ -36,8 +36,13 @@ clean clone of c1df226 (its earlier stages from the first run of the same
 sources), ended ``SIGNOFF PASS amxeq_slice_eco: 29 passed``. The release run
 at 578901b in the same clone ended ``SIGNOFF PASS amxeq_slice_eco: 30
 passed`` with the lock and record checks. Every own script passed but the
-clock check, which finds the coefficient SRAM 15.8 ps ahead of plan at SS
-and 15.6 ps at FF (``signoff/pending``). Both runs are in
+clock check, which found the coefficient SRAM 15.8 ps ahead of plan at SS
+and 15.6 ps at FF. A third run in the same clone redid release 1.0's ECO at
+f44b022, which now swaps the thresholds of the buffers that drive an early
+SRAM alone, and every stage after it. Recorded and then released at
+9ca5018, it ended ``SIGNOFF PASS amxeq_slice_eco: 30 passed`` with every own
+script passing, every scheduled sink within 9.8 ps of plan at SS and 9.9 ps
+at FF. Its database is the one handed off. The runs are in
 ``runs/release_1_1_mended.rst``. Release 1.0 (b20f1cc) and the signed
 databases of releases 1.2 and 1.3 carry the two RTL faults.
 

@@ -450,6 +450,15 @@ macros' typical-only views and is an estimate.
      - 0, 0 router violations
      - 47,933 cells, 6,374
      - :doc:`release_1_1_mended`
+   * - release 1.1 mended, third run (r11b) from release 1.0's ECO at f44b022 (SRAM clock buffers swapped off SLVT on routed timing), recorded at 9ca5018, then ``SIGNOFF_FLAGS=--release`` at 9ca5018: ``SIGNOFF PASS amxeq_slice_eco: 30 passed``; every own script passed, every scheduled sink within 9.8 ps of plan at SS and 9.9 ps at FF; the handed-off database
+     - GDS, whole signoff, release
+     - +17.0
+     - 0
+     - +10.8 ps (TT)
+     - none
+     - 0, 0 router violations
+     - 47,933 cells, 6,374
+     - :doc:`release_1_1_mended`
    * - CI on a clean clone of c1df226 (``env -i``, empty HOME, low priority beside a build): 8 passed, 0 failed in 23 min 34 s
      - global placement
      - 

@@ -8,7 +8,7 @@ The routed layouts are in `runs/layout.png` (release 1.1, mended layout), `runs/
 
 ## Status
 
-- Release 1.1, the slice at 1.09375 GHz, is signed off (`SIGNOFF PASS amxeq_slice_eco: 30 passed` with the release bars, lock and record 19 of 19). It was laid out again from mended RTL: a chain started at `BLOCK_CYCLES` after the accumulate-start window now has every word added, and the cfg slave takes an access only at an edge where its valids are still 1 (`runs/release_1_1_mended.rst`). One own check misses: the earliest SRAM clock lies 15.8 ps off plan at SS (-65.8 against -50 ps) and 15.6 ps at FF, against the 15 ps that every scheduled sink must keep (`signoff/pending`). Every other own script passes.
+- Release 1.1, the slice at 1.09375 GHz, is signed off (`SIGNOFF PASS amxeq_slice_eco: 30 passed` with the release bars, lock and record 19 of 19). It was laid out again from mended RTL: a chain started at `BLOCK_CYCLES` after the accumulate-start window now has every word added, and the cfg slave takes an access only at an edge where its valids are still 1 (`runs/release_1_1_mended.rst`). Release 1.0's ECO trims the SRAM clocks on the routed parasitics by threshold swaps, so every scheduled sink lies within 9.8 ps of plan at SS and 9.9 ps at FF (limit 15 ps). Every own script passes, and `make signoff` exits 0.
 - Release 1.0 (commit b20f1cc) is signed off too. It carries both RTL faults; `make signoff RELEASE=1.0` at later commits builds the mended RTL instead.
 - Release 1.2, the same slice at 1.171875 GHz for a 150 GS/s lane, is signed off (`SIGNOFF PASS amxeq_slice_150` with the release bars, commit c924935).
 - Release 1.3, release 1.1's slice with at most 19.0 mW of standard-cell power, is signed off (`SIGNOFF PASS amxeq_slice_lp` with the release bars, clean clone of da65cfd) at 18.83 mW at SS. Hold at FF ends at +8.8 ps, short of the +10 ps aim. The plan is in `doc/spec.rst`, section "Power recovery (release 1.3)", and the builds and runs in `runs/power_1_3.rst`.
@@ -20,7 +20,7 @@ How each release was built, signed off and rebuilt is in `runs/releases.rst`.
 
 ## Targets and results
 
-Release 1.1's column is from its release run on the mended layout (`runs/release_1_1_mended.rst`, commit 578901b). Release 1.2 is judged at its own clock, 853.333 ps, and port budgets at 14/15 of release 1.1's (`runs/grade_150.rst`). Release 1.3's column is from its recorded run (`runs/power_1_3.rst`, commit 6e6b9dc). Figures that pass through an SRAM rest on the macros' typical-only views and are estimates, as are the power and IR drop figures.
+Release 1.1's column is from its release run on the mended layout (`runs/release_1_1_mended.rst`, third run, commit 9ca5018). Release 1.2 is judged at its own clock, 853.333 ps, and port budgets at 14/15 of release 1.1's (`runs/grade_150.rst`). Release 1.3's column is from its recorded run (`runs/power_1_3.rst`, commit 6e6b9dc). Figures that pass through an SRAM rest on the macros' typical-only views and are estimates, as are the power and IR drop figures.
 
 | Target | Limit | Release 1.1 | Grade 150 (release 1.2) | Release 1.3 | Run |
 | --- | --- | --- | --- | --- | --- |
@@ -31,13 +31,13 @@ Release 1.1's column is from its release run on the mended layout (`runs/release
 | Window to DAC samples | at most 7 cycles | 6 | 6 | 6 | bench, workload |
 | Gradient chain, in to out | at most 3 cycles | 2 | 2 | 2 | bench, workload |
 | Throughput | 4 samples per cycle | 4.00 | 4.00 | 4.00 | bench, workload |
-| Standard-cell power on the whole workload at SS (`power_mw - macro_power_mw`) | release 1.3: at most 19.0 mW | 20.93 mW (FF 32.89; TT not rerun) | 23.17 mW at 853.3 ps, on its own workload run | 18.83 mW (TT 22.17, FF 29.34) | signoff power, goals |
+| Standard-cell power on the whole workload at SS (`power_mw - macro_power_mw`) | release 1.3: at most 19.0 mW | 20.90 mW (FF 32.86; TT not rerun) | 23.17 mW at 853.3 ps, on its own workload run | 18.83 mW (TT 22.17, FF 29.34) | signoff power, goals |
 | Skew among unscheduled sinks | at most 80 ps | 61.6 ps SS, 60.6 ps FF | 61.3 ps SS, 37.5 ps FF | 72.1 ps SS, 66.4 ps FF | `scripts/check_clocks.tcl` |
 | Insertion delay of every sink | at most 350 ps | 319.0 ps SS, 228.3 ps FF | 319.9 ps SS, 208.2 ps FF | 344.2 ps SS, 234.9 ps FF | `scripts/check_clocks.tcl` |
-| Scheduled offset per sink | at most 100 ps | 65.8 ps | 61.6 ps | 56.3 ps | `scripts/check_clocks.tcl` |
-| As-routed offset against plan | within 15 ps | **miss**: every sink of the accumulator groups within 9.8 ps SS and 8.5 ps FF, but the coefficient SRAM at 15.8 ps SS and 15.6 ps FF (release 1.1 judges each sink, the other releases their group means) | within 7.4 ps SS, 5.1 ps FF | within 11.5 ps SS, 6.1 ps FF | `scripts/check_clocks.tcl` |
+| Scheduled offset per sink | at most 100 ps | 51.5 ps | 61.6 ps | 56.3 ps | `scripts/check_clocks.tcl` |
+| As-routed offset against plan | within 15 ps | every sink within 9.8 ps SS and 9.9 ps FF (release 1.1 judges each sink, the other releases their group means) | within 7.4 ps SS, 5.1 ps FF | within 11.5 ps SS, 6.1 ps FF | `scripts/check_clocks.tcl` |
 | Hold buffers | at most 10% of standard-cell area | 4.03% | 3.82% | 3.44% | `scripts/check_cells.tcl` |
-| SLVT cells | at most 25% | 6.04% | 10.39% | 5.88% | `scripts/check_cells.tcl` |
+| SLVT cells | at most 25% | 6.03% | 10.39% | 5.88% | `scripts/check_cells.tcl` |
 | Starting utilization | 54% | 54.06% | 54.28% | 54.19% | `scripts/check_cells.tcl`, floorplan check |
 | Placed cells | at most 100,000 (the specification's ceiling, twice the estimate of 50,000) | 47,933 | 49,716 | 44,614 | signoff size |
 | Die area | at most 40,000 um2 | 39,999 um2 | 39,999 um2 (release 1.1's die) | 39,999 um2 (release 1.1's die) | signoff goals |
@@ -94,12 +94,11 @@ Closed:
 - mutant 22 of release 1.3's RTL (`coef_store.v:145`, the set address loaded in every cycle) survives the testbench as mutant 21 does in release 1.1's, and `formal/mutant21.sby` proves it equivalent in both files (task `patched`, in CI)
 - release 1.3, the power recovery: 18.83 mW of standard-cell power at SS against 19.0 mW (release 1.1: 20.76 mW), signed off with the release bars (`runs/power_1_3.rst`), with its skew schedule section in `doc/skew_schedule.rst` and its power and drop in `doc/integration.rst`
 - the stage keys of release 1.1 (29 stages) and release 1.2 (23 stages) are unchanged by release 1.3's work (`make stage-keys` at da65cfd)
-- release 1.1 laid out again with the two RTL mends (`BLOCK_CYCLES` counts to the done phase, the cfg slave takes an access only with its valids still 1), the cell bar kept in the tree and routing repairs, and every scheduled sink judged against plan; the chain input ECO traces the select logic it patches, holds the patch's own paths to +10 ps and buffers released loads over the slew limit; `SIGNOFF PASS amxeq_slice_eco: 30 passed` with the release bars (`runs/release_1_1_mended.rst`); the database holds no barred cell beyond the RTL's 34 clock gates
+- release 1.1 laid out again with the two RTL mends (`BLOCK_CYCLES` counts to the done phase, the cfg slave takes an access only with its valids still 1), the cell bar kept in the tree and routing repairs, and every scheduled sink judged against plan; the chain input ECO traces the select logic it patches, holds the patch's own paths to +10 ps and buffers released loads over the slew limit; `SIGNOFF PASS amxeq_slice_eco: 30 passed` with the release bars (`runs/release_1_1_mended.rst`); the database holds no barred cell beyond the RTL's 34 clock gates; release 1.0's ECO swaps the thresholds of the buffers that drive one SRAM alone when it lies more than 9 ps ahead of plan, which brought the coefficient SRAM from 15.5 ps ahead of plan at SS to 4.2 ps behind it, with no net routed again
 - the interface specification closes nine behaviours that a reader had to guess (`LOAD_COUNT` copied when served, chain words in idle, `BLOCK_CYCLES` outside the done phase, words after a core reset, `ABORT`, one access at a time, a cfg reset during an access, `dac_data` in reset, clocks in capture)
 
 Open:
 
-- release 1.1's coefficient SRAM (`u_coef.u_sets`, alone in its channel at the die's north-west corner) is clocked 15.8 ps ahead of plan at SS (-65.8 against -50 ps) and 15.6 ps at FF (-55.6 against -40 ps), against 15 ps for every sink; the group's mean lies 2.4 ps from plan at SS and its latest macro at -46.8 ps. The tree stage sizes the SRAM branch on the placement estimate, which put all 17 macros within 9 ps of each other, so the coefficient SRAM's routed lead was not visible there; a routed trim in release 1.0's ECO is the next step, with its delay sized on a measured latency: one fixed BUFx4 ahead of that macro added about 38 ps and left it 22.6 ps late in a trial (`runs/release_1_1_mended.rst`, `signoff/pending`)
 - releases 1.2 and 1.3 carry both RTL faults and were built with repairs that could choose barred cells; release 1.4 now builds on the mended RTL and scripts, so every one of its stage keys changed and its trials predate them
 - release 1.4: the recorded and release runs, the comparison of the two at the GDS layers, the tree-stage clock check with its leaf table on a full build, and the metal-only trial on a database with the kept nets are still to come; the tree stage's latest changes (clock cells held out of timing repair, enable-check delays, late-group swaps one at a time) have run only in trial t3; the plan, its review (rows V1 to V5) and the trials are in `doc/spec.rst`, `doc/design_review.rst` and `runs/release_1_4.rst`
 - release 1.4's ECO on build C's database reads setup +9.0 ps at SS (goal +10 ps) and hold +14.0 ps at FF (trial d5); the release ECO's port-capture step rounds its delay up past the room it measures (review row V5)
