@@ -253,6 +253,27 @@ Setup, hold, skew, insertion, cell counts and area read as in the second
 run; standard-cell power fell by 0.03 mW at SS, in the clock power of the
 seven buffers taken off SLVT.
 
+Clean build (r11d)
+------------------
+
+``make NUM_THREADS=12 signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+16a6ace (the third run's sources with documents and records only changed
+after 9ca5018) with an empty build folder, 22:42 to 00:29 (1 h 47 min),
+beside a CI run for its first 22 minutes. It ended::
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS amxeq_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own script passed and make exited 0. Its synthesis netlist and its
+placed, tree, routed, ECO and chain-ECO databases are byte-identical to the
+third run's (``sha256sum``), and ``scripts/gds_layers.py`` gives the same
+digest for all 43 layers of the two final GDS files; the files themselves
+differ only in 1,182 bytes, all inside the date fields' records (BGNLIB and
+BGNSTR). Release 1.0's ECO read and swapped the same seven SRAM clock
+buffers.
+
 Figures
 -------
 
@@ -323,8 +344,9 @@ What was not run
 - The gate-level simulation of the new bench checks ran inside sign-off's
   gatesim (24 of 24 items on the synthesized and final netlists); no other
   netlist simulation of them was made.
-- The routing stage ran at 12 threads in every run. No second build of this
-  commit was made to compare its GDS.
+- The routing stage ran at 12 threads in every run. The one clean build
+  (r11d) repeated the third run exactly; no build at another thread count
+  was compared.
 - The third run redid release 1.0's ECO and every later stage in the second
   run's clone; the stages before it (synthesis to routing) are the second
   run's, built from the same sources.

@@ -459,6 +459,15 @@ macros' typical-only views and is an estimate.
      - 0, 0 router violations
      - 47,933 cells, 6,374
      - :doc:`release_1_1_mended`
+   * - release 1.1 mended, clean build (r11d): ``make NUM_THREADS=12 signoff SIGNOFF_FLAGS=--release`` on a clean clone of 16a6ace with an empty build folder, 1 h 47 min: ``SIGNOFF PASS amxeq_slice_eco: 30 passed``, every own script passed; databases byte-identical to the third run's, all 43 GDS layers the same
+     - GDS, whole signoff, release
+     - +17.0
+     - 0
+     - +10.8 ps (TT)
+     - none
+     - 0, 0 router violations
+     - 47,933 cells, 6,374
+     - :doc:`release_1_1_mended`
    * - CI on a clean clone of c1df226 (``env -i``, empty HOME, low priority beside a build): 8 passed, 0 failed in 23 min 34 s
      - global placement
      - 

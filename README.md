@@ -8,7 +8,7 @@ The routed layouts are in `runs/layout.png` (release 1.1, mended layout), `runs/
 
 ## Status
 
-- Release 1.1, the slice at 1.09375 GHz, is signed off (`SIGNOFF PASS amxeq_slice_eco: 30 passed` with the release bars, lock and record 19 of 19). It was laid out again from mended RTL: a chain started at `BLOCK_CYCLES` after the accumulate-start window now has every word added, and the cfg slave takes an access only at an edge where its valids are still 1 (`runs/release_1_1_mended.rst`). Release 1.0's ECO trims the SRAM clocks on the routed parasitics by threshold swaps, so every scheduled sink lies within 9.8 ps of plan at SS and 9.9 ps at FF (limit 15 ps). Every own script passes, and `make signoff` exits 0.
+- Release 1.1, the slice at 1.09375 GHz, is signed off (`SIGNOFF PASS amxeq_slice_eco: 30 passed` with the release bars, lock and record 19 of 19). It was laid out again from mended RTL: a chain started at `BLOCK_CYCLES` after the accumulate-start window now has every word added, and the cfg slave takes an access only at an edge where its valids are still 1 (`runs/release_1_1_mended.rst`). Release 1.0's ECO trims the SRAM clocks on the routed parasitics by threshold swaps, so every scheduled sink lies within 9.8 ps of plan at SS and 9.9 ps at FF (limit 15 ps). Every own script passes, and `make signoff` exits 0. A clean build of 16a6ace from an empty build folder (`make NUM_THREADS=12 signoff SIGNOFF_FLAGS=--release`, 1 h 47 min) passed the same way and repeated the signed databases byte for byte.
 - Release 1.0 (commit b20f1cc) is signed off too. It carries both RTL faults; `make signoff RELEASE=1.0` at later commits builds the mended RTL instead.
 - Release 1.2, the same slice at 1.171875 GHz for a 150 GS/s lane, is signed off (`SIGNOFF PASS amxeq_slice_150` with the release bars, commit c924935).
 - Release 1.3, release 1.1's slice with at most 19.0 mW of standard-cell power, is signed off (`SIGNOFF PASS amxeq_slice_lp` with the release bars, clean clone of da65cfd) at 18.83 mW at SS. Hold at FF ends at +8.8 ps, short of the +10 ps aim. The plan is in `doc/spec.rst`, section "Power recovery (release 1.3)", and the builds and runs in `runs/power_1_3.rst`.
