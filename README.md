@@ -110,7 +110,7 @@ Open:
 - release 1.3's ECO routes every signal wire again from the guides, since the incremental route stopped on DRT-1231; its hold repair left +12.1 ps at FF in the flow, and sign-off read +8.0 ps (recorded run) and +8.8 ps (release run) after the second full route, against the +10 ps aim; a trial with an 18 ps hold margin in the ECO read +13.9 ps (trial e4, not yet in the variant's settings)
 - release 1.3's lanes 2 and 3 of the accumulator schedule end 10 to 12 ps short of their +30 ps at SS (limit 15 ps), as routed before the ECO; its IR drop at SS (2.01%) is 0.10 points above release 1.1's, not looked into
 - the testbench clocks run at whole picoseconds (914 ps and 854 ps)
-- the routing stage does not repeat exactly at 14 threads: release 1.3's two runs parted in the detailed router's first iteration; at 3 and 4 threads the routing stage repeated in every trial, and release 1.4 routes at 4 threads, which its own two runs have yet to confirm
+- the routing stage does not repeat exactly at 14 threads: release 1.3's two runs parted in the detailed router's first iteration; at 3 and 4 threads the routing stage repeated in every trial, and release 1.4 routes at 4 threads, which its own two runs have yet to confirm; release 1.1's clean build at 12 threads repeated its signed databases exactly (`runs/release_1_1_mended.rst`)
 - the 30 ps skew between neighbouring slices is a proposal that waits for the lane owner
 - hold at FF keeps +10.9 ps in release 1.1 (+11.4 ps at the grade), and flat timing in the lane reads 4 to 6 ps worse
 - sign-off's equivalence check rests the FIR products on random cycles, not a proof
