@@ -495,6 +495,15 @@ macros' typical-only views and is an estimate.
      - 
      - 
      - :doc:`release_1_1_mended`
+   * - CI on a clean clone of 36da7e1 (``env -i``, empty HOME, machine otherwise idle): 8 passed, 0 failed in 21 min 8 s
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_1_mended`
    * - release 1.1 mended, trial of a routed SRAM trim in release 1.0's ECO on the second run's database (``flow/eco.tcl`` changed, not committed): one BUFx4 SLVT ahead of the coefficient SRAM added about 38 ps and took it from 15.5 ps early to 22.6 ps late at SS; sign-off passed (29 checks); not kept
      - GDS, whole signoff
      - +17.2

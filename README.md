@@ -59,7 +59,7 @@ The skew schedule, with each offset's path, reason, planned and as-routed values
 .ci/run
 ```
 
-is the test command and what CI runs (`make ci`): the generated vectors, the four-state reset simulation, the SBY proofs (mutant 21, the chain input ECO, release 1.3's clock-gate patch, release 1.4's kept nets), sign-off's lock, design, bench, mutants and coverage checks on release 1.1's RTL, the bench on the two RTL faults that release 1.1's second layout mended (`make ci-mend`, which must see the chain and cfg-reset runs fail on `tests/cases/faults_31.patch`), the 150 GS/s grade and release 1.4 side by side (each at its own clock through global placement, with the flow checks, release 1.1's pins and `--early`, and for release 1.4 the spare check), and the release flow through global placement with its own checks and `--early`. Release 1.4 takes release 1.3's place in CI; `make ci-lp` still runs release 1.3's checks. It passed 8 of 8 in 22 min 1 s on a clean clone of 16a6ace under `env -i` with an empty HOME, at low priority beside a build.
+is the test command and what CI runs (`make ci`): the generated vectors, the four-state reset simulation, the SBY proofs (mutant 21, the chain input ECO, release 1.3's clock-gate patch, release 1.4's kept nets), sign-off's lock, design, bench, mutants and coverage checks on release 1.1's RTL, the bench on the two RTL faults that release 1.1's second layout mended (`make ci-mend`, which must see the chain and cfg-reset runs fail on `tests/cases/faults_31.patch`), the 150 GS/s grade and release 1.4 side by side (each at its own clock through global placement, with the flow checks, release 1.1's pins and `--early`, and for release 1.4 the spare check), and the release flow through global placement with its own checks and `--early`. Release 1.4 takes release 1.3's place in CI; `make ci-lp` still runs release 1.3's checks. It passed 8 of 8 in 21 min 8 s on a clean clone of 36da7e1 under `env -i` with an empty HOME.
 
 ```
 make signoff                                  # release 1.1
