@@ -9,13 +9,14 @@ These notes give what the lane must do for that, and what the slice assumes
 at its edges. Ports and registers are specified in the interface
 specification.
 
-The slice is handed off as release 1.1, the chain input ECO on the release
-1.0 database (``build/chain_final``). The lane composition below comes from
-the release 1.1 run's hand-off views, checked by
-``scripts/check_views.tcl`` and composed by ``scripts/lane_compose.tcl``.
-The other measured figures come from clean build 4 (make signoff on a clean
-checkout, commit d8b1e6c). The ECO kept the ports, pins, clock tree and
-every placed cell, and moved those figures by about 1 ps.
+The slice is handed off as release 1.1's mended layout: the chain input ECO
+on the release 1.0 database laid out from the mended RTL
+(``build/chain_final``). Every measured figure of release 1.1 in these
+notes, the lane composition on its hand-off views included, comes from its
+release run (``make signoff SIGNOFF_FLAGS=--release`` at commit 9ca5018),
+whose databases a clean build of commit 16a6ace repeated byte for byte. The
+views are checked by ``scripts/check_views.tcl`` and composed by
+``scripts/lane_compose.tcl``.
 
 Lane-wide rules
 ---------------
@@ -79,20 +80,20 @@ reset.
    * - ``core_clk``
      - 914.286 ps
      - main clock
-     - 229.1 / 163.1 ps
+     - 229.9 / 166.3 ps
    * - ``cfg_clk``
      - 1828.571 ps
      - ``core_clk``/2, rising edges aligned
-     - 253.5 / 163.2 ps
+     - 244.9 / 164.0 ps
    * - ``mon_clk``
      - 6.4 ns
      - asynchronous
-     - 63.7 / 44.7 ps
+     - 63.8 / 44.4 ps
 
 The mean arrival is taken from the slice's clock pin with no driving cell,
 as the Liberty view is, and is written beside it in
 ``amxeq_slice_ss_arrival.csv`` and ``amxeq_slice_ff_arrival.csv``. Sign-off
-reads 263.2 and 175.2 ps for ``core_clk``, because its SDC puts a BUFx4 on
+reads 261.1 and 177.2 ps for ``core_clk``, because its SDC puts a BUFx4 on
 the clock port. The lane tree must bring the registers of the DSP stage, the
 serializer and the neighbouring slices to the slices' mean arrival, not to
 their clock pins.
@@ -231,8 +232,8 @@ skew and 27.4 ps of uncertainty, 320 + 320 ps leave 216.9 ps of the
 ``chain_out`` is valid 182.2 ps after its mean arrival, 137.8 ps inside the
 east slice's 320 ps input budget, and the east slice's ``chain_in`` needs its
 data 257.7 ps before its next mean edge, 62.3 ps inside the west slice's
-output budget (``make signoff SIGNOFF_FLAGS=--release`` at 9ca5018). The
-lane can therefore budget the two sides of the abutment separately.
+output budget. The lane can therefore budget the two sides of the abutment
+separately.
 
 In release 1.0 the chain input needed 518.3 ps, 198.3 ps more than the
 output budget leaves, because ``chain_in_valid`` chose the addend through
@@ -296,9 +297,10 @@ The grade's slice drops into release 1.1's slot: its LEF matches release
 Hold margin for flat timing
 ---------------------------
 
-The slice's own hold slack at FF is +10.0 ps, on an AXI write-data input
-(``s_axi_wdata[14]`` into ``req_wdata[14]``), and its worst
-register-to-register path keeps +12.2 ps. Flat timing of a top in ``sta``
+The slice's own hold slack at FF is +10.9 ps, on a register-to-register
+path (``u_lms.g_lane[3].u_lane.product[13]`` into ``gradients[511]``), and
+its worst port path keeps +11.1 ps, on an AXI write-data input
+(``s_axi_wdata[29]`` into ``req_wdata[29]``). Flat timing of a top in ``sta``
 has read hold inside a block 4 to 6 ps worse than the block alone, so up to
 6 ps of that margin can be used up at the lane. A lane that times flat must
 check hold at FF on the slice's internal paths, not only at its ports.
@@ -360,7 +362,7 @@ all corners. Sign-off adds this to the 52.3 mW that the macros' typical
 Liberty views give, so it counts 123.3 mW for the macros. The logic adds its
 power at the activity of the workload run. In release 1.1's mended layout
 the slice draws 144.2 mW at SS (about 229 mA per rail at 0.63 V) and
-156.1 mW at FF (release run at 9ca5018 and its FF drop run).
+156.1 mW at FF (the release run and its FF drop run).
 
 The slice's static drop is held to 3% of the supply per rail, measured from
 its M9 supply pins. The sign-off sources stand on every M9 strap at a
@@ -511,12 +513,11 @@ measured again with the derates and written over the model's value. The SS
 view carries the latest clock-to-output, for setup, and the FF view the
 earliest, for hold. The cell is not marked as a macro, because OpenSTA would
 otherwise take the clock tree path arcs off both ends of every path through
-it. On the database of the second routed pass, the model's own arcs read up
-to 31 ps short of flat timing at SS, and with them the lane composition read
-the chain 137 ps better for setup and 139 ps better for hold than it was, and
-failed the north inputs by up to 100 ps that they did not miss. These
-figures were not measured again in clean build 4. The reset ports keep the
-model's arcs, since they are asynchronous and bounded by ``set_max_delay``.
+it. Of the 1,390 port arcs measured again in the release run, the largest
+moved 34.3 ps from the model's value at SS and 45.0 ps at FF (the views'
+logs); without the new values each such error would pass into the lane
+composition's slacks. The reset ports keep the model's arcs, since they are
+asynchronous and bounded by ``set_max_delay``.
 
 ``scripts/check_views.tcl`` compares the LEF's pins (name, layer, rectangle,
 direction, use) with the database's, checks that every layer in use and M1
